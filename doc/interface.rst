@@ -119,7 +119,8 @@ Video input
 A frame is W x H samples in raster order. The first sample of the frame
 carries ``vin_sof`` and the last sample of each line carries ``vin_eol``. The
 width W is taken from the first line of each frame. The height H is the value
-of ``FRAME_LINES`` in the cycle in which the ``vin_sof`` sample is taken. Legal
+of ``FRAME_LINES`` in the cycle in which the ``vin_sof`` sample is in the
+input register. Legal
 widths are 8 to 6144 samples. ``vin_valid`` may be low in any cycle, and no
 horizontal blanking is needed: the first sample of a line may follow the last
 sample of the previous line in the next cycle.
@@ -360,9 +361,11 @@ Malformed streams
 
 A malformed stream sets a sticky error bit in ``STATUS`` and abandons the
 frame. The sample that shows the fault is dropped and issues no slot. Every
-later sample is ignored until the next ``vin_sof``. Blocks already issued
-complete, and no trailing slot or flush line follows. Each bit whose
-condition holds is set:
+later sample is ignored until the next ``vin_sof``, which may come at any
+later edge. Blocks already issued complete, and no trailing slot or flush line
+follows. The trailing slot of a line that ended correctly is still issued
+when the sample at the same edge shows a fault. Each bit whose condition holds
+is set:
 
 .. list-table::
    :header-rows: 1
