@@ -347,8 +347,8 @@ whose slot comes after the write is not processed, even if ``ENABLE`` is
 written to 1 again before the frame ends. Writing ``ENABLE`` to 1 during a
 frame that is not processed has no effect until the next ``vin_sof``.
 
-``BUSY`` is set at the edge that takes a processed ``vin_sof`` sample. It
-falls when the frame is over (its last flush slot has been issued, it was
+``BUSY`` is set in the cycle in which a processed ``vin_sof`` sample is in
+the input register. It falls when the frame is over (its last flush slot has been issued, it was
 abandoned, or ``ENABLE`` was written to 0) and the last processed patch has
 left the output register. After ``ENABLE`` is written to 0, ``BUSY`` is low
 within 18 ``clk`` cycles, so a table access that starts four ``pclk`` cycles
@@ -457,7 +457,7 @@ When requests meet
    * - Case
      - Outcome
    * - A table access and a processed ``vin_sof``
-     - The core checks ``BUSY`` in the cycle in which it takes the request. An access taken in the ``vin_sof`` cycle or before completes, and the frame uses the new contents, because its first patch reaches the tables at least W + 4 cycles later. An access taken after it ends with ``pslverr``. Software cannot place a request to the cycle, so it should load the tables while ``ENABLE`` is 0 or ``BUSY`` is low.
+     - The core checks ``BUSY`` in the cycle in which it takes the request. An access taken before the ``vin_sof`` cycle completes, and the frame uses the new contents, because its first patch reaches the tables at least W + 4 cycles later. An access taken in that cycle or after it ends with ``pslverr``. Software cannot place a request to the cycle, so it should load the tables while ``ENABLE`` is 0 or ``BUSY`` is low.
    * - A write of ``CTRL`` near a ``vin_sof``
      - The frame takes ``ENABLE`` as it stands in the cycle in which the ``vin_sof`` sample is in the input register. Which value that is for a write within a few cycles is free.
    * - ``ENABLE`` written 0 mid-frame

@@ -130,15 +130,15 @@ Memories
      - Macro
      - Size (um)
      - Use
-   * - ``u_line_buffer_0``
+   * - ``u_line_buffer.u_line_buffer_0``
      - ``fakeram7_2048x39``
      - 20.33 x 166.60
      - Line y-1, three samples per word in bits [29:0]
-   * - ``u_line_buffer_1``
+   * - ``u_line_buffer.u_line_buffer_1``
      - ``fakeram7_2048x39``
      - 20.33 x 166.60
      - Line y-2, written from line buffer 0's read data
-   * - ``u_leaf_store_<t>``
+   * - ``g_tree[t].u_leaf_store``
      - ``fakeram7_64x256``
      - 33.25 x 46.80
      - Leaf words of tree t

@@ -1,0 +1,166 @@
+// APB4 slave
+
+module sr_apb_slave (
+  input  logic        clk_apb,
+  input  logic        apb_rst_n,
+  input  logic        scan_en,
+  input  logic        rst_n,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [15:0] paddr,
+  input  logic [31:0] pwdata,
+  input  logic [3:0]  pstrb,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [2:0]  pprot,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic        ack,
+  input  logic        core_ready,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  output logic        request,
+  output logic        request_write,
+  output logic [15:0] request_address,
+  output logic [31:0] request_wdata,
+  output logic [3:0]  request_strobe
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    DONE
+  } state_t;
+
+  state_t      state;
+  logic        completion;
+  logic        completion_error;
+  logic [31:0] read_data;
+  logic        control_on;
+  logic        control_clk;
+  logic        payload_clk;
+  logic        ack_synced;
+  logic        core_up;
+  logic        load;
+
+  // Clock gates
+  sr_clock_gate u_control_gate (
+    .clk         (clk_apb),
+    .enable      (control_on | ~apb_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  sr_clock_gate u_payload_gate (
+    .clk         (clk_apb),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (!apb_rst_n) begin
+      control_on <= 1'b1;
+    end
+  end
+
+  // Synchronize the core handshake
+  sr_sync #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk     (control_clk),
+    .clear_n (1'b1),
+    .d       (ack),
+    .q       (ack_synced)
+  );
+
+  // Clear the ready flag with the raw core reset so that no pulse is missed
+  sr_sync #(
+    .WIDTH (1)
+  ) u_ready_sync (
+    .clk     (control_clk),
+    .clear_n (rst_n),
+    .d       (core_ready),
+    .q       (core_up)
+  );
+
+  // Request payload
+  // Hold the payload through an APB reset, because the core may still be reading it
+  assign load = apb_rst_n & (state == IDLE) & psel & core_up & ~ack_synced;
+
+  always_ff @(posedge payload_clk) begin
+    request_write <= pwrite;
+    request_address <= paddr;
+    request_wdata <= pwdata;
+    request_strobe <= pstrb;
+  end
+
+  // Transfer control
+  always_ff @(posedge control_clk) begin
+    if (!apb_rst_n) begin
+      state <= IDLE;
+      request <= 1'b0;
+      completion <= 1'b0;
+      completion_error <= 1'b0;
+      read_data <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (psel && !core_up) begin
+            state <= DONE;
+            completion <= 1'b1;
+            completion_error <= 1'b1;
+          end else if (load) begin
+            state <= WAIT;
+            request <= 1'b1;
+          end
+        end
+
+        WAIT: begin
+          if (!core_up) begin
+            state <= DONE;
+            request <= 1'b0;
+            completion <= 1'b1;
+            completion_error <= 1'b1;
+          end else if (ack_synced) begin
+            state <= DONE;
+            request <= 1'b0;
+            completion <= 1'b1;
+            completion_error <= response_error;
+            if (!request_write && !response_error) begin
+              read_data <= response_rdata;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+          completion <= 1'b0;
+          completion_error <= 1'b0;
+          read_data <= '0;
+        end
+      endcase
+    end
+  end
+
+  // Clear the outputs as soon as the APB reset is asserted
+  assign pready = completion & apb_rst_n;
+  assign pslverr = completion_error & apb_rst_n;
+  assign prdata = read_data & {32{apb_rst_n}};
+
+  // Handshake rules
+  request_held : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
+    !$past(request && core_up && !ack_synced) || request);
+
+  request_raised : assert property (@(posedge clk_apb)
+    !(request && !$past(request)) || $past(core_up && !ack_synced && apb_rst_n));
+
+  payload_stable : assert property (@(posedge clk_apb)
+    (request && !$past(request)) || {request_write, request_address, request_wdata, request_strobe} == $past({request_write, request_address, request_wdata, request_strobe}));
+
+  completion_in_access : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
+    !pready || (psel && penable));
+
+endmodule

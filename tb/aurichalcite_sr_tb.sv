@@ -1,0 +1,2194 @@
+// Aurichalcite-SR top-level testbench
+
+module aurichalcite_sr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Bench sizes
+  localparam int MAX_EDGES = 1 << 20;
+  localparam int MAX_STREAM = 1 << 18;
+  localparam int MAX_BLOCKS = 1 << 18;
+  localparam int MAX_FRAMES = 512;
+  localparam int ERROR_LIMIT = 5;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // Clocking of the bench
+  localparam int PCLK_PS = 5000;
+  localparam int CLK_LEAD_PS = 60;
+  localparam int PCLK_LEAD_PS = 500;
+  localparam real APB_DRIVE_NS = 1.0;
+  localparam int APB_TIMEOUT = 200;
+  localparam int LATENCY = 16;
+
+  // Register map
+  localparam logic [15:0] ID_ADDR = 16'h0000;
+  localparam logic [15:0] CTRL_ADDR = 16'h0004;
+  localparam logic [15:0] STATUS_ADDR = 16'h0008;
+  localparam logic [15:0] LINES_ADDR = 16'h000C;
+  localparam logic [31:0] STATUS_MASK = 32'h0000_0701;
+  localparam logic [31:0] BUSY_BIT = 32'h0000_0001;
+  localparam logic [31:0] ERR_FRAME_BIT = 32'h0000_0400;
+  localparam logic [31:0] NODE_MASK = 32'h0007_FFFF;
+  localparam logic [31:0] LINES_RESET = 32'd2160;
+
+  // Block kinds
+  localparam int REAL = 0;
+  localparam int TRAILING = 1;
+  localparam int FLUSH = 2;
+
+  // Detail checking of a frame
+  localparam int MODE_ZERO = 0;
+  localparam int MODE_EXACT = 1;
+
+  // Scheduled APB actions
+  localparam int ACT_WRITE = 0;
+  localparam int ACT_READ = 1;
+  localparam int ACT_STATUS = 2;
+  localparam int ACT_BUSY_TABLES = 3;
+
+  // Outcome of a transfer near a reset
+  localparam int MUST_SERVE = 0;
+  localparam int MUST_REFUSE = 1;
+  localparam int EITHER = 2;
+
+  // Device under test
+  logic clk;
+  logic rst_n;
+  logic vin_valid;
+  logic vin_sof;
+  logic vin_eol;
+  logic [9:0] vin_luma;
+  logic dout_valid;
+  logic dout_sof;
+  logic dout_eol;
+  logic [43:0] dout_detail;
+  logic pclk;
+  logic presetn;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [15:0] paddr;
+  logic [31:0] pwdata;
+  logic [3:0] pstrb;
+  logic [2:0] pprot;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  aurichalcite_sr dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .vin_valid   (vin_valid),
+    .vin_sof     (vin_sof),
+    .vin_eol     (vin_eol),
+    .vin_luma    (vin_luma),
+    .dout_valid  (dout_valid),
+    .dout_sof    (dout_sof),
+    .dout_eol    (dout_eol),
+    .dout_detail (dout_detail),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .pstrb       (pstrb),
+    .pprot       (pprot),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  int error_count = 0;
+  bit fatal_posted = 0;
+  string first_error = "";
+  bit finished = 0;
+  real watchdog_ns = 0.0;
+  int trees = 0;
+
+  function automatic void note(input string message);
+    if (!finished) $display("[%s %0.1f ns] %s", test_name, $realtime, message);
+  endfunction
+
+  function automatic void finish_fail();
+    if (finished) return;
+    finished = 1;
+    $display("BENCH FAIL %s: %s", test_name, first_error);
+    $finish;
+  endfunction
+
+  // Errors are posted and reported by one process, which keeps every call site small
+  string error_text[$];
+  int error_posted = 0;
+
+  event error_event;
+
+  function automatic void error(input string message);
+    error_text.push_back(message);
+    error_posted++;
+    -> error_event;
+  endfunction
+
+  function automatic void fatal(input string message);
+    fatal_posted = 1;
+    error(message);
+  endfunction
+
+  initial begin
+    string message;
+    forever begin
+      while (error_posted == error_count && !fatal_posted) @(error_event);
+      while (error_text.size() > 0) begin
+        message = error_text.pop_front();
+        error_count++;
+        if (error_count == 1) first_error = message;
+        if (!finished) $display("ERROR at %0.3f ns: %s", $realtime, message);
+      end
+      if (error_count >= ERROR_LIMIT || fatal_posted) begin
+        finish_fail();
+        break;
+      end
+    end
+  end
+
+  function automatic void finish_pass();
+    if (finished) return;
+    if (error_posted != 0) begin
+      finish_fail();
+      return;
+    end
+    finished = 1;
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // Watchdog
+  initial begin
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fatal($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+  end
+
+  // Clocks
+  int clk_period_ps = 941;
+  int clk_high_ps = 470;
+  int pclk_phase_ps = 1730;
+  bit clocks_on = 0;
+  longint clk_edge = 0;
+  realtime clk_edge_time = 0;
+  longint pclk_edge = 0;
+  realtime pclk_edge_time = 0;
+
+  initial begin
+    clk = 1'b0;
+    wait (clocks_on);
+    drive_video();
+    forever begin
+      #((clk_period_ps - clk_high_ps - CLK_LEAD_PS) / 1000.0);
+      sample_video();
+      #(CLK_LEAD_PS / 1000.0);
+      clk = 1'b1;
+      clk_edge++;
+      clk_edge_time = $realtime;
+      note_clk_edge();
+      #(clk_high_ps / 1000.0);
+      clk = 1'b0;
+      drive_video();
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    wait (clocks_on);
+    #(pclk_phase_ps / 1000.0);
+    forever begin
+      #((PCLK_PS / 2 - PCLK_LEAD_PS) / 1000.0);
+      sample_apb();
+      #(PCLK_LEAD_PS / 1000.0);
+      pclk = 1'b1;
+      pclk_edge++;
+      pclk_edge_time = $realtime;
+      note_pclk_edge();
+      #((PCLK_PS / 2) / 1000.0);
+      pclk = 1'b0;
+    end
+  end
+
+  // Reset tracking
+  realtime core_fall_time = -1.0;
+  realtime core_rise_time = 0.0;
+  bit core_reset_pending = 0;
+  bit core_counting = 0;
+  int core_edges_after_rise = 0;
+  realtime e3_time = 0.0;
+  bit pclk_counting = 0;
+  int pedges_after_e3 = 0;
+  longint t3_pedge = 0;
+  bit t3_known = 1;
+  bit presetn_at_last_edge = 0;
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_reset_pending = 1;
+    core_counting = 0;
+    pclk_counting = 0;
+    t3_known = 0;
+  end
+
+  always @(posedge rst_n) begin
+    core_rise_time = $realtime;
+    core_counting = 1;
+    core_edges_after_rise = 0;
+    pclk_counting = 0;
+    t3_known = 0;
+  end
+
+  function automatic void note_clk_edge();
+    if (!rst_n || core_reset_pending) begin
+      core_reset_pending = 0;
+      flush_scoreboard();
+    end
+    if (rst_n && core_counting) begin
+      core_edges_after_rise++;
+      if (core_edges_after_rise == 3) begin
+        e3_time = $realtime;
+        core_counting = 0;
+        pclk_counting = 1;
+        pedges_after_e3 = 0;
+      end
+    end
+  endfunction
+
+  function automatic void note_pclk_edge();
+    presetn_at_last_edge = presetn;
+    if (rst_n && pclk_counting && $realtime > e3_time) begin
+      pedges_after_e3++;
+      if (pedges_after_e3 == 3) begin
+        t3_pedge = pclk_edge;
+        t3_known = 1;
+        pclk_counting = 0;
+      end
+    end
+  endfunction
+
+  // Moves a reset edge clear of every clock edge so that its order is defined
+  function automatic realtime clear_of_edges(input realtime t);
+    realtime p = clk_period_ps / 1000.0;
+    realtime q = PCLK_PS / 1000.0;
+    realtime a;
+    realtime b;
+    for (int i = 0; i < 16; i++) begin
+      a = t - clk_edge_time;
+      a = a - p * $floor(a / p);
+      b = t - pclk_edge_time;
+      b = b - q * $floor(b / q);
+      if (a < 0.03 || a > p - 0.03 || b < 0.03 || b > q - 0.03 || (b > q - 0.53 && b < q - 0.47)) t = t + 0.071;
+      else break;
+    end
+    return t;
+  endfunction
+
+  // Video stimulus, indexed by the clk edge that takes it
+  logic [12:0] stim [0:MAX_EDGES-1];
+  bit noise_on = 0;
+  longint stim_end = 0;
+
+  function automatic void drive_video();
+    longint n = clk_edge + 1;
+    logic [12:0] s = '0;
+    if (n < MAX_EDGES) s = stim[n];
+    vin_valid = s[12];
+    if (s[12] || !noise_on) begin
+      vin_sof = s[11];
+      vin_eol = s[10];
+      vin_luma = s[9:0];
+    end else begin
+      vin_sof = 1'($urandom());
+      vin_eol = 1'($urandom());
+      vin_luma = 10'($urandom());
+    end
+    if (n >= MAX_EDGES - 1) fatal("run is longer than the stimulus array");
+  endfunction
+
+  // Expected blocks
+  typedef struct packed {
+    longint load_edge;
+    longint slot;
+    longint last_real;
+    int frame;
+    int column;
+    int row;
+    int index;
+    logic [1:0] kind;
+    logic sof;
+    logic eol;
+    logic [43:0] detail;
+  } block_t;
+
+  block_t sb_queue[$];
+  block_t derived[$];
+  longint sb_last_edge = -1;
+  longint blocks_checked = 0;
+  longint blocks_dropped = 0;
+  int max_latency = 0;
+  int max_trailing_latency = 0;
+  bit video_check_on = 0;
+
+  // Frames
+  int frame_count = 0;
+  longint frame_sof [MAX_FRAMES];
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+  int frame_enable [MAX_FRAMES];
+  int frame_err [MAX_FRAMES];
+  int frame_mode [MAX_FRAMES];
+  longint frame_cut_start [MAX_FRAMES];
+  longint frame_cut_end [MAX_FRAMES];
+  bit frame_zero_seen [MAX_FRAMES];
+  int frame_expected [MAX_FRAMES];
+  int frame_seen [MAX_FRAMES];
+  longint frame_first_slot [MAX_FRAMES];
+  longint frame_last_slot [MAX_FRAMES];
+  longint frame_last_valid [MAX_FRAMES];
+  int cut_pending[$];
+
+  // Output rate
+  longint run_length = 0;
+  realtime run_start = 0.0;
+  longint best_run = 0;
+  realtime best_run_ns = 0.0;
+  realtime first_block_time = -1.0;
+  realtime last_block_time = 0.0;
+
+  function automatic int new_frame();
+    int id = frame_count;
+    if (id >= MAX_FRAMES) begin
+      fatal("too many frames");
+      return 0;
+    end
+    frame_count++;
+    frame_sof[id] = NEVER;
+    frame_width[id] = 0;
+    frame_height[id] = 0;
+    frame_enable[id] = 0;
+    frame_err[id] = 0;
+    frame_mode[id] = MODE_ZERO;
+    frame_cut_start[id] = NEVER;
+    frame_cut_end[id] = NEVER;
+    frame_zero_seen[id] = 0;
+    frame_expected[id] = 0;
+    frame_seen[id] = 0;
+    frame_first_slot[id] = NEVER;
+    frame_last_slot[id] = -1;
+    frame_last_valid[id] = -1;
+    return id;
+  endfunction
+
+  function automatic void push_block(input block_t b);
+    if (b.load_edge <= sb_last_edge) fatal($sformatf("expected blocks out of order at edge %0d", b.load_edge));
+    if (b.load_edge <= clk_edge) fatal($sformatf("expected block at edge %0d placed in the past", b.load_edge));
+    sb_last_edge = b.load_edge;
+    sb_queue.push_back(b);
+    frame_expected[b.frame]++;
+    if (b.slot < frame_first_slot[b.frame]) frame_first_slot[b.frame] = b.slot;
+    if (b.slot > frame_last_slot[b.frame]) frame_last_slot[b.frame] = b.slot;
+  endfunction
+
+  function automatic void flush_scoreboard();
+    while (sb_queue.size() > 0) begin
+      void'(sb_queue.pop_front());
+      blocks_dropped++;
+    end
+    if (sb_last_edge < clk_edge) sb_last_edge = clk_edge;
+  endfunction
+
+  function automatic string block_name(input block_t b);
+    if (b.column >= 0) return $sformatf("frame %0d block (%0d, %0d) slot %0d", b.frame, b.column, b.row, b.slot);
+    return $sformatf("frame %0d expected block %0d slot %0d", b.frame, b.index, b.slot);
+  endfunction
+
+  function automatic void check_detail(input block_t b);
+    int f = b.frame;
+    logic [43:0] seen = dout_detail;
+    if (frame_mode[f] == MODE_ZERO) begin
+      if (seen != '0) error($sformatf("%s: detail %h, expected 0 (frame not processed)", block_name(b), seen));
+      return;
+    end
+    if (b.slot <= frame_cut_start[f]) begin
+      if (seen != b.detail) error($sformatf("%s: detail %h, expected %h", block_name(b), seen, b.detail));
+    end else if (b.slot > frame_cut_end[f]) begin
+      if (seen != '0) error($sformatf("%s: detail %h after ENABLE was cleared, expected 0", block_name(b), seen));
+    end else if (frame_zero_seen[f]) begin
+      if (seen != '0) error($sformatf("%s: detail %h after a zero block of the same cut frame", block_name(b), seen));
+    end else if (seen != b.detail) begin
+      if (seen == '0) frame_zero_seen[f] = 1;
+      else error($sformatf("%s: detail %h while ENABLE was cleared, expected %h or 0", block_name(b), seen, b.detail));
+    end
+  endfunction
+
+  function automatic void check_block(input block_t b);
+    longint c = clk_edge;
+    if (c - b.slot > max_latency) max_latency = int'(c - b.slot);
+    if (b.kind == TRAILING && c - b.last_real > max_trailing_latency) max_trailing_latency = int'(c - b.last_real);
+    if (c != b.load_edge) error($sformatf("%s loaded at edge %0d, expected at edge %0d", block_name(b), c, b.load_edge));
+    if (dout_sof !== b.sof || dout_eol !== b.eol)
+      error($sformatf("%s: flags sof %b eol %b, expected %b %b", block_name(b), dout_sof, dout_eol, b.sof, b.eol));
+    check_detail(b);
+    frame_seen[b.frame]++;
+    blocks_checked++;
+  endfunction
+
+  // Output sampling just before each clk edge
+  function automatic void sample_video();
+    block_t b;
+    if (!video_check_on) return;
+    if (!dout_valid && (dout_sof || dout_eol)) error($sformatf("flags set without dout_valid after edge %0d", clk_edge));
+    if (dout_valid) begin
+      if (run_length == 0) run_start = clk_edge_time;
+      run_length++;
+      if (first_block_time < 0.0) first_block_time = clk_edge_time;
+      last_block_time = clk_edge_time;
+      if (sb_queue.size() == 0) error($sformatf("unexpected block loaded at edge %0d", clk_edge));
+      else begin
+        b = sb_queue.pop_front();
+        check_block(b);
+      end
+    end else if (run_length > 0) begin
+      if (run_length > best_run) begin
+        best_run = run_length;
+        best_run_ns = clk_edge_time - run_start;
+      end
+      run_length = 0;
+    end
+    while (sb_queue.size() > 0 && sb_queue[0].load_edge < clk_edge) begin
+      b = sb_queue.pop_front();
+      error($sformatf("%s missing, expected at edge %0d", block_name(b), b.load_edge));
+    end
+  endfunction
+
+  // ENABLE cleared by a transfer: patches of frames in progress may stop being processed
+  function automatic void cut_begin(input longint start_edge);
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_mode[f] == MODE_EXACT && frame_cut_start[f] == NEVER && frame_seen[f] < frame_expected[f]) begin
+        frame_cut_start[f] = start_edge;
+        cut_pending.push_back(f);
+      end
+    end
+  endfunction
+
+  function automatic void cut_finish(input longint done_edge, input bit took_effect);
+    foreach (cut_pending[i]) begin
+      int f = cut_pending[i];
+      if (!took_effect || frame_sof[f] > done_edge) frame_cut_start[f] = NEVER;
+      else frame_cut_end[f] = done_edge;
+    end
+    cut_pending.delete();
+  endfunction
+
+  // APB sampling just before each pclk edge
+  logic s_pready = 0;
+  logic s_pslverr = 0;
+  logic [31:0] s_prdata = '0;
+  bit apb_monitor_on = 0;
+
+  function automatic void sample_apb();
+    s_pready = pready;
+    s_pslverr = pslverr;
+    s_prdata = prdata;
+    if (!apb_monitor_on) return;
+    if (!presetn && !presetn_at_last_edge) begin
+      if (pready || pslverr || prdata != '0) error("pready, pslverr or prdata not 0 while presetn is low");
+    end else begin
+      if (pready && !(psel && penable)) error($sformatf("pready high outside an access phase before pclk edge %0d", pclk_edge + 1));
+      if (pslverr && !pready) error("pslverr without pready");
+    end
+  endfunction
+
+  // Shadow of the registers and tables
+  logic [31:0] shadow_node [0:255];
+  logic [31:0] shadow_leaf [0:2047];
+  bit node_known [0:255];
+  bit leaf_known [0:2047];
+  logic [31:0] shadow_ctrl = '0;
+  logic [31:0] shadow_lines = LINES_RESET;
+
+  function automatic logic [15:0] node_addr(input int t, input int n);
+    return 16'(32'h1000 + 32'h100 * t + 4 * n);
+  endfunction
+
+  function automatic logic [15:0] leaf_addr(input int t, input int l, input int w);
+    return 16'(32'h4000 + 32'h800 * t + 32'h20 * l + 4 * w);
+  endfunction
+
+  function automatic int node_index(input logic [15:0] addr);
+    int offset = int'(addr) - 32'h1000;
+    if (offset < 0 || offset >= 32'h100 * trees || addr[7:2] == 6'd63) return -1;
+    return (offset >> 8) * 64 + int'(addr[7:2]);
+  endfunction
+
+  function automatic int leaf_index(input logic [15:0] addr);
+    int offset = int'(addr) - 32'h4000;
+    if (offset < 0 || offset >= 32'h800 * trees) return -1;
+    return offset >> 2;
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strb);
+    logic [31:0] result = old;
+    for (int i = 0; i < 4; i++) begin
+      if (strb[i]) result[8*i +: 8] = data[8*i +: 8];
+    end
+    return result;
+  endfunction
+
+  function automatic void note_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    int i;
+    logic [15:0] word = {addr[15:2], 2'b00};
+    if (word == CTRL_ADDR) shadow_ctrl = merge(shadow_ctrl, data, strb) & 32'h1;
+    if (word == LINES_ADDR) shadow_lines = merge(shadow_lines, data, strb) & 32'h1FFF;
+    i = node_index(word);
+    if (i >= 0) begin
+      if (strb == 4'hF) node_known[i] = 1;
+      shadow_node[i] = merge(shadow_node[i], data, strb) & NODE_MASK;
+    end
+    i = leaf_index(word);
+    if (i >= 0) begin
+      if (strb == 4'hF) leaf_known[i] = 1;
+      shadow_leaf[i] = merge(shadow_leaf[i], data, strb);
+    end
+  endfunction
+
+  function automatic bit shadow_known(input logic [15:0] addr);
+    int i = node_index(addr);
+    if (i >= 0) return node_known[i];
+    i = leaf_index(addr);
+    if (i >= 0) return leaf_known[i];
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] shadow_value(input logic [15:0] addr);
+    int i = node_index(addr);
+    if (i >= 0) return shadow_node[i];
+    i = leaf_index(addr);
+    if (i >= 0) return shadow_leaf[i];
+    return '0;
+  endfunction
+
+  function automatic void set_shadow(input logic [15:0] addr, input logic [31:0] value);
+    int i = node_index(addr);
+    if (i >= 0) begin
+      shadow_node[i] = value;
+      node_known[i] = 1;
+    end
+    i = leaf_index(addr);
+    if (i >= 0) begin
+      shadow_leaf[i] = value;
+      leaf_known[i] = 1;
+    end
+  endfunction
+
+  // APB master
+  localparam int EXPECT_ANY = 0;
+  localparam int EXPECT_SERVED = 1;
+  localparam int EXPECT_REFUSED = 2;
+
+  typedef struct packed {
+    logic write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [3:0] strb;
+    longint setup_at;
+    logic abortable;
+    logic [1:0] expect_mode;
+    logic check_data;
+    logic from_shadow;
+    logic [31:0] want;
+    logic [31:0] mask;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  event apb_request_event;
+  event apb_response_event;
+  int request_count = 0;
+  int response_count = 0;
+  logic [31:0] rsp_rdata = '0;
+  logic rsp_err = 0;
+  bit rsp_dropped = 0;
+  realtime apb_drive_time = -1.0;
+  bit xfer_setup_seen = 0;
+  longint xfer_setup_pedge = 0;
+  realtime xfer_setup_time = 0.0;
+  longint xfer_done_pedge = 0;
+  longint xfer_done_cedge = 0;
+  realtime xfer_done_time = 0.0;
+  longint apb_count = 0;
+
+  function automatic void apb_idle_bus();
+    psel = 1'b0;
+    penable = 1'b0;
+    if (noise_on) begin
+      pwrite = 1'($urandom());
+      paddr = 16'($urandom());
+      pwdata = $urandom();
+      pstrb = 4'($urandom());
+      pprot = 3'($urandom());
+    end
+  endfunction
+
+  function automatic void judge_response(input apb_request_t r);
+    string what = $sformatf("read of %04h", r.addr);
+    logic [31:0] want = r.from_shadow ? shadow_value(r.addr) : r.want;
+    if (r.write) what = $sformatf("write of %08h to %04h", r.wdata, r.addr);
+    if (rsp_dropped) return;
+    if (r.expect_mode == 2'(EXPECT_SERVED) && rsp_err) error($sformatf("%s ended with pslverr", what));
+    if (r.expect_mode == 2'(EXPECT_REFUSED) && !rsp_err) error($sformatf("%s was served, expected pslverr", what));
+    if (r.from_shadow && !shadow_known(r.addr)) error($sformatf("bench has no shadow value for %04h", r.addr));
+    if (r.check_data && !rsp_err && (rsp_rdata & r.mask) != (want & r.mask))
+      error($sformatf("%s gave %08h, expected %08h (mask %08h)", what, rsp_rdata, want, r.mask));
+    if (r.write && r.expect_mode == 2'(EXPECT_SERVED) && !rsp_err) note_write(r.addr, r.wdata, r.strb);
+  endfunction
+
+  // One server process runs every transfer, so that its code exists once
+  initial begin
+    apb_request_t r;
+    int waited;
+    bit clears_enable;
+    forever begin
+      while (request_count == response_count) @(apb_request_event);
+      r = apb_requests.pop_front();
+      waited = 0;
+      rsp_rdata = '0;
+      rsp_err = 1'b0;
+      rsp_dropped = 0;
+
+      // reach the drive point before the setup edge
+      if (r.setup_at >= 0) begin
+        while (pclk_edge < r.setup_at - 1) @(posedge pclk);
+        if (pclk_edge != r.setup_at - 1 || $realtime > pclk_edge_time + APB_DRIVE_NS)
+          fatal($sformatf("bench too late for a setup phase at pclk edge %0d", r.setup_at));
+        else #(pclk_edge_time + APB_DRIVE_NS - $realtime);
+      end else if ($realtime != apb_drive_time) begin
+        if ($realtime > pclk_edge_time + APB_DRIVE_NS) @(posedge pclk);
+        #(pclk_edge_time + APB_DRIVE_NS - $realtime);
+      end
+
+      // setup phase
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = r.write;
+      paddr = r.addr;
+      pwdata = r.write ? r.wdata : $urandom();
+      pstrb = r.write ? r.strb : 4'h0;
+      pprot = 3'($urandom());
+      @(posedge pclk);
+      xfer_setup_pedge = pclk_edge;
+      xfer_setup_time = $realtime;
+      xfer_setup_seen = 1;
+      clears_enable = r.write && r.addr[15:2] == CTRL_ADDR[15:2] && r.strb[0] && !r.wdata[0];
+      if (clears_enable) cut_begin(clk_edge);
+
+      // access phase
+      #(APB_DRIVE_NS);
+      penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (s_pready) break;
+        if (r.abortable && !presetn) begin
+          rsp_dropped = 1;
+          break;
+        end
+        waited++;
+        if (waited > APB_TIMEOUT) begin
+          fatal($sformatf("APB transfer to %04h hangs (no pready after %0d cycles)", r.addr, waited));
+          break;
+        end
+      end
+      xfer_done_pedge = pclk_edge;
+      xfer_done_cedge = clk_edge;
+      xfer_done_time = $realtime;
+      if (!rsp_dropped) begin
+        rsp_rdata = s_prdata;
+        rsp_err = s_pslverr;
+        if ((r.write || rsp_err) && rsp_rdata != '0)
+          error($sformatf("prdata %h not 0 for a write or an error, address %04h", rsp_rdata, r.addr));
+      end
+      if (clears_enable) cut_finish(clk_edge, !rsp_dropped && !rsp_err);
+      judge_response(r);
+      apb_count++;
+
+      #(APB_DRIVE_NS);
+      apb_idle_bus();
+      apb_drive_time = $realtime;
+      response_count++;
+      -> apb_response_event;
+    end
+  end
+
+  function automatic apb_request_t request(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                           input logic [3:0] strb, input int expect_mode);
+    apb_request_t r;
+    r.write = write;
+    r.addr = addr;
+    r.wdata = wdata;
+    r.strb = strb;
+    r.setup_at = -1;
+    r.abortable = 0;
+    r.expect_mode = 2'(expect_mode);
+    r.check_data = 0;
+    r.from_shadow = 0;
+    r.want = '0;
+    r.mask = '0;
+    return r;
+  endfunction
+
+  task automatic apb_run(input apb_request_t r);
+    int token;
+    apb_requests.push_back(r);
+    request_count++;
+    token = request_count;
+    -> apb_request_event;
+    while (response_count < token) @(apb_response_event);
+  endtask
+
+  task automatic apb(input bit write, input logic [15:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                     input longint setup_at, input bit abortable,
+                     output logic [31:0] rdata, output logic err, output bit dropped);
+    apb_request_t r = request(write, addr, wdata, strb, EXPECT_ANY);
+    r.setup_at = setup_at;
+    r.abortable = abortable;
+    apb_run(r);
+    rdata = rsp_rdata;
+    err = rsp_err;
+    dropped = rsp_dropped;
+  endtask
+
+  task automatic apb_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    apb_run(request(1, addr, data, strb, EXPECT_SERVED));
+  endtask
+
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
+    apb_run(request(0, addr, '0, 4'h0, EXPECT_SERVED));
+    data = rsp_rdata;
+  endtask
+
+  task automatic apb_check(input logic [15:0] addr, input logic [31:0] want, input logic [31:0] mask);
+    apb_request_t r = request(0, addr, '0, 4'h0, EXPECT_SERVED);
+    r.check_data = 1;
+    r.want = want;
+    r.mask = mask;
+    apb_run(r);
+  endtask
+
+  task automatic apb_refused(input bit write, input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    apb_run(request(write, addr, data, strb, EXPECT_REFUSED));
+  endtask
+
+  task automatic check_shadow(input logic [15:0] addr);
+    apb_request_t r = request(0, addr, '0, 4'h0, EXPECT_SERVED);
+    r.check_data = 1;
+    r.from_shadow = 1;
+    r.mask = '1;
+    apb_run(r);
+  endtask
+
+  // Waiting
+  task automatic wait_edge(input longint n);
+    while (clk_edge < n) @(posedge clk);
+  endtask
+
+  task automatic wait_clk(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Test vectors
+  string case_root = "tests/cases";
+  string case_name = "";
+  logic [31:0] case_info [0:7];
+  logic [31:0] case_nodes [0:251];
+  logic [31:0] case_leaves [0:2047];
+  logic [15:0] case_stream [0:MAX_STREAM-1];
+  logic [79:0] case_expected [0:MAX_BLOCKS-1];
+  logic [63:0] case_frames [0:MAX_FRAMES-1];
+
+  function automatic int count_lines(input string path);
+    int fd;
+    int n = 0;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) > 0) n++;
+    $fclose(fd);
+    return n;
+  endfunction
+
+  function automatic void need_lines(input string path, input int want);
+    int n = count_lines(path);
+    if (n < 0) fatal($sformatf("cannot read %s", path));
+    else if (n != want) fatal($sformatf("%s has %0d lines, expected %0d", path, n, want));
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir = $sformatf("%s/%s/n%0d", case_root, name, trees);
+    case_name = name;
+    need_lines({dir, "/info.hex"}, 8);
+    $readmemh({dir, "/info.hex"}, case_info);
+    if (case_info[0] > MAX_STREAM || case_info[1] > MAX_BLOCKS || case_info[2] > MAX_FRAMES || case_info[2] == 0)
+      fatal($sformatf("case %s is larger than the bench arrays", name));
+    need_lines({dir, "/nodes.hex"}, trees * 63);
+    need_lines({dir, "/leaves.hex"}, trees * 512);
+    need_lines({dir, "/stream.hex"}, int'(case_info[0]));
+    need_lines({dir, "/expected.hex"}, int'(case_info[1]));
+    need_lines({dir, "/frames.hex"}, int'(case_info[2]));
+    $readmemh({dir, "/nodes.hex"}, case_nodes);
+    $readmemh({dir, "/leaves.hex"}, case_leaves);
+    $readmemh({dir, "/stream.hex"}, case_stream);
+    $readmemh({dir, "/expected.hex"}, case_expected);
+    $readmemh({dir, "/frames.hex"}, case_frames);
+    note($sformatf("case %s: %0d stream cycles, %0d blocks, %0d frames, seed %0d",
+                   dir, case_info[0], case_info[1], case_info[2], case_info[4]));
+  endtask
+
+  // Tables
+  task automatic load_tables();
+    int t;
+    int i;
+    note($sformatf("writing %0d node records and %0d leaf words", trees * 63, trees * 512));
+    for (t = 0; t < trees; t++) begin
+      for (int n = 0; n < 63; n++) apb_write(node_addr(t, n), case_nodes[t * 63 + n], 4'hF);
+    end
+    for (i = 0; i < trees * 512; i++) apb_write(leaf_addr(i / 512, (i / 8) % 64, i % 8), case_leaves[i], 4'hF);
+    spot_check(16);
+  endtask
+
+  task automatic spot_check(input int count);
+    check_shadow(node_addr(0, 0));
+    check_shadow(node_addr(trees - 1, 62));
+    check_shadow(leaf_addr(0, 0, 0));
+    check_shadow(leaf_addr(trees - 1, 63, 7));
+    for (int k = 0; k < count; k++) begin
+      if (k % 2 == 0) check_shadow(node_addr($urandom_range(trees - 1, 0), $urandom_range(62, 0)));
+      else check_shadow(leaf_addr($urandom_range(trees - 1, 0), $urandom_range(63, 0), $urandom_range(7, 0)));
+    end
+    note($sformatf("read back %0d table entries", count + 4));
+  endtask
+
+  task automatic check_all_nodes();
+    for (int t = 0; t < trees; t++) begin
+      for (int n = 0; n < 63; n++) check_shadow(node_addr(t, n));
+    end
+  endtask
+
+  task automatic check_leaf(input int t, input int l);
+    for (int w = 0; w < 8; w++) check_shadow(leaf_addr(t, l, w));
+  endtask
+
+  task automatic restore_entry(input logic [15:0] addr);
+    int i = node_index(addr);
+    logic [31:0] value;
+    if (i >= 0) value = case_nodes[(i / 64) * 63 + i % 64];
+    else value = case_leaves[leaf_index(addr)];
+    apb_write(addr, value, 4'hF);
+  endtask
+
+  // Slots of well-formed frames, derived from the stimulus by the rules of the specification
+  function automatic void derive_push(input longint slot, input longint last_real, input int column, input int row,
+                                      input int kind, input bit sof, input bit eol, input int frame);
+    block_t b;
+    b.load_edge = slot + LATENCY;
+    b.slot = slot;
+    b.last_real = last_real;
+    b.frame = frame;
+    b.column = column;
+    b.row = row;
+    b.index = -1;
+    b.kind = 2'(kind);
+    b.sof = sof;
+    b.eol = eol;
+    b.detail = '0;
+    derived.push_back(b);
+  endfunction
+
+  function automatic int derive_blocks(input longint start, input longint stop, input int first_frame, input int frames);
+    int f = first_frame - 1;
+    bit open = 0;
+    int x = 0;
+    int y = 0;
+    int width = 0;
+    int height = 0;
+    logic [12:0] s;
+    derived.delete();
+    for (longint n = start; n < stop; n++) begin
+      s = stim[n];
+      if (!s[12]) continue;
+      if (s[11]) begin
+        if (open) begin
+          fatal($sformatf("vin_sof inside a frame at edge %0d of a stream meant to be well formed", n));
+          return 0;
+        end
+        f++;
+        if (f >= first_frame + frames) begin
+          fatal("stream holds more frames than listed");
+          return 0;
+        end
+        if (frame_sof[f] != n) begin
+          fatal($sformatf("frame %0d starts at edge %0d, listed at %0d", f, n, frame_sof[f]));
+          return 0;
+        end
+        open = 1;
+        x = 0;
+        y = 0;
+        width = 0;
+        height = frame_height[f];
+      end
+      if (!open) continue;
+      frame_last_valid[f] = n;
+      if (y >= 1 && x >= 1) derive_push(n, n, x - 1, y - 1, REAL, x == 1 && y == 1, 0, f);
+      if (s[10]) begin
+        if (y == 0) begin
+          width = x + 1;
+          frame_width[f] = width;
+        end else if (x + 1 != width) begin
+          fatal($sformatf("line %0d of frame %0d has %0d samples, not %0d", y, f, x + 1, width));
+          return 0;
+        end
+        if (y >= 1) derive_push(n + 1, n, width - 1, y - 1, TRAILING, 0, 1, f);
+        if (y == height - 1) begin
+          for (int i = 0; i < width - 1; i++) derive_push(n + 2 + i, -1, i, height - 1, FLUSH, height == 1 && i == 0, 0, f);
+          derive_push(n + 1 + width, -1, width - 1, height - 1, FLUSH, 0, 1, f);
+          open = 0;
+        end
+        x = 0;
+        y++;
+      end else begin
+        x++;
+      end
+    end
+    return f - first_frame + 1;
+  endfunction
+
+  function automatic void push_derived(input bit zero);
+    foreach (derived[i]) begin
+      block_t b = derived[i];
+      if (zero) b.detail = '0;
+      push_block(b);
+    end
+  endfunction
+
+  // Generated frames for runs that check counts, flags and zero detail
+  function automatic longint generate_frame(input longint start, input int width, input int height,
+                                            input int gap_percent, input int hblank);
+    longint n = start;
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        while (gap_percent > 0 && $urandom_range(99, 0) < gap_percent) begin
+          stim[n] = '0;
+          n++;
+        end
+        stim[n] = {1'b1, x == 0 && y == 0, x == width - 1, 10'($urandom())};
+        n++;
+      end
+      if (y < height - 1) begin
+        for (int i = 0; i < hblank; i++) begin
+          stim[n] = '0;
+          n++;
+        end
+      end
+    end
+    if (n > stim_end) stim_end = n;
+    return n;
+  endfunction
+
+  // Places a generated frame; returns the edge after its last sample
+  task automatic place_generated(input longint start, input int width, input int height, input int gap_percent,
+                                 input int hblank, output int id, output longint stop);
+    if (start <= clk_edge + 2) fatal("generated frame placed in the past");
+    id = new_frame();
+    frame_sof[id] = start;
+    frame_height[id] = height;
+    frame_mode[id] = MODE_ZERO;
+    stop = generate_frame(start, width, height, gap_percent, hblank);
+    if (derive_blocks(start, stop, id, 1) != 1) fatal("generated frame not found");
+    push_derived(1);
+  endtask
+
+  // Places the loaded case at base, optionally cut short after count stream cycles
+  task automatic place_case(input longint base, input longint count, input bit use_derive,
+                            output int first_frame, output int frames);
+    longint n_stream = case_info[0];
+    longint slot;
+    int n;
+    int f;
+    block_t b;
+    logic [79:0] e;
+    if (count < 0 || count > n_stream) count = n_stream;
+    if (base <= clk_edge + 2) fatal("case placed in the past");
+    if (base + count + 16384 >= MAX_EDGES) fatal("case does not fit the stimulus array");
+    for (longint i = 0; i < count; i++) stim[base + i] = case_stream[i][12:0];
+    if (base + count > stim_end) stim_end = base + count;
+
+    // frames of the case
+    first_frame = frame_count;
+    frames = 0;
+    for (int k = 0; k < int'(case_info[2]); k++) begin
+      logic [63:0] fr = case_frames[k];
+      if (longint'(fr[63:32]) >= count) break;
+      f = new_frame();
+      frame_sof[f] = base + fr[63:32];
+      frame_height[f] = int'(fr[18:6]);
+      frame_enable[f] = int'(fr[5]);
+      frame_err[f] = int'(fr[2:0]);
+      frame_mode[f] = fr[5] ? MODE_EXACT : MODE_ZERO;
+      frames++;
+    end
+    for (f = first_frame; f < first_frame + frames; f++) begin
+      longint next = (f + 1 < first_frame + frames) ? frame_sof[f + 1] : base + count;
+      for (longint i = frame_sof[f]; i < next; i++) begin
+        if (stim[i][12]) frame_last_valid[f] = i;
+      end
+    end
+
+    // expected blocks
+    if (use_derive) begin
+      if (derive_blocks(base, base + count, first_frame, frames) != frames) fatal("frames of the case not all found");
+      n = derived.size();
+      if (count == n_stream && n != int'(case_info[1]))
+        error($sformatf("slot rules give %0d blocks, the vectors hold %0d", n, case_info[1]));
+      for (int i = 0; i < n && i < int'(case_info[1]); i++) begin
+        e = case_expected[i];
+        b = derived[i];
+        if (base + longint'(e[79:48]) != b.load_edge || e[45] != b.sof || e[44] != b.eol)
+          error($sformatf("vectors and slot rules disagree at block %0d: edge %0d sof %b eol %b against %s sof %b eol %b",
+                          i, e[79:48], e[45], e[44], block_name(b), b.sof, b.eol));
+        b.detail = e[43:0];
+        b.index = i;
+        push_block(b);
+      end
+    end else begin
+      for (int i = 0; i < int'(case_info[1]); i++) begin
+        e = case_expected[i];
+        slot = base + longint'(e[79:48]) - LATENCY;
+        if (slot >= base + count) break;
+        f = -1;
+        for (int k = first_frame; k < first_frame + frames; k++) begin
+          if (frame_sof[k] < slot) f = k;
+        end
+        if (f < 0) fatal($sformatf("expected block %0d comes before every frame", i));
+        b.load_edge = slot + LATENCY;
+        b.slot = slot;
+        b.last_real = -1;
+        b.frame = f;
+        b.column = -1;
+        b.row = -1;
+        b.index = i;
+        b.kind = 2'(REAL);
+        b.sof = e[45];
+        b.eol = e[44];
+        b.detail = e[43:0];
+        push_block(b);
+      end
+    end
+    note($sformatf("placed %0d stream cycles of %s at edge %0d with %0d frames", count, case_name, base, frames));
+  endtask
+
+  // Scheduled APB actions during a stream
+  typedef struct packed {
+    longint earliest;
+    longint deadline;
+    int kind;
+    int frame;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic expect_err;
+    logic late_ok;
+  } action_t;
+
+  action_t actions[$];
+  int pending_err = 0;
+  int err_next_frame = 0;
+
+  function automatic void add_action(input longint earliest, input longint deadline, input int kind, input int frame,
+                                     input logic [15:0] addr, input logic [31:0] data, input logic [31:0] mask,
+                                     input bit expect_err, input bit late_ok);
+    action_t a;
+    a.earliest = earliest;
+    a.deadline = deadline;
+    a.kind = kind;
+    a.frame = frame;
+    a.addr = addr;
+    a.data = data;
+    a.mask = mask;
+    a.expect_err = expect_err;
+    a.late_ok = late_ok;
+    actions.push_back(a);
+  endfunction
+
+  task automatic status_check(input int upto_frame);
+    logic [31:0] data;
+    while (err_next_frame <= upto_frame) begin
+      pending_err |= frame_err[err_next_frame];
+      err_next_frame++;
+    end
+    apb_read(STATUS_ADDR, data);
+    if ((data & STATUS_MASK) != 32'(pending_err) << 8)
+      error($sformatf("STATUS %08h after frame %0d, expected error bits %03b and BUSY 0", data, upto_frame, 3'(pending_err)));
+    if ((data & ~STATUS_MASK) != '0) error($sformatf("STATUS %08h has bits set outside its fields", data));
+    if (data[10:8] != 3'b000) begin
+      apb_write(STATUS_ADDR, {21'h0, data[10:8], 8'h00}, 4'hF);
+      apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+    end
+    note($sformatf("STATUS after frame %0d: %08h", upto_frame, data));
+    pending_err = 0;
+  endtask
+
+  task automatic busy_table_access();
+    logic [31:0] data;
+    apb_refused(1, node_addr(0, 0), ~shadow_node[0], 4'hF);
+    apb_refused(0, node_addr(0, 0), '0, 4'h0);
+    apb_refused(1, leaf_addr(trees - 1, 5, 3), ~shadow_leaf[(trees - 1) * 512 + 5 * 8 + 3], 4'hF);
+    apb_refused(0, leaf_addr(trees - 1, 5, 3), '0, 4'h0);
+    apb_read(STATUS_ADDR, data);
+    if (!data[0]) error("BUSY low while a processed frame runs");
+    note("table accesses refused while BUSY");
+  endtask
+
+  task automatic run_action(input action_t a);
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    case (a.kind)
+      ACT_WRITE: begin
+        apb(1, a.addr, a.data, 4'hF, -1, 0, rdata, err, dropped);
+        if (err != a.expect_err) error($sformatf("scheduled write of %08h to %04h: pslverr %b", a.data, a.addr, err));
+        if (!err) note_write(a.addr, a.data, 4'hF);
+        if (a.deadline >= 0 && xfer_done_cedge > a.deadline) begin
+          if (!a.late_ok) error($sformatf("write of %04h for frame %0d completed at edge %0d, after its deadline %0d",
+                                          a.addr, a.frame, xfer_done_cedge, a.deadline));
+          else if (xfer_done_cedge >= frame_first_slot[a.frame])
+            error($sformatf("ENABLE write for frame %0d completed after its first slot", a.frame));
+        end
+      end
+      ACT_READ: begin
+        apb(0, a.addr, '0, 4'h0, -1, 0, rdata, err, dropped);
+        if (err != a.expect_err) error($sformatf("scheduled read of %04h: pslverr %b", a.addr, err));
+        else if (!err && (rdata & a.mask) != (a.data & a.mask))
+          error($sformatf("scheduled read of %04h gave %08h, expected %08h (mask %08h)", a.addr, rdata, a.data, a.mask));
+      end
+      ACT_STATUS: status_check(a.frame);
+      ACT_BUSY_TABLES: busy_table_access();
+      default: fatal("unknown action");
+    endcase
+  endtask
+
+  // Runs the register schedule of placed frames plus the actions added by the test
+  task automatic run_schedule(input int first_frame, input int frames, input bit late_disable, input bit status_each,
+                              input bit final_status);
+    int en = int'(shadow_ctrl[0]);
+    int lines = int'(shadow_lines);
+    longint prev_sof = clk_edge;
+    longint earliest;
+    longint next_sof;
+    longint stop;
+    action_t sorted[$];
+    action_t a;
+    int j;
+
+    // register writes and STATUS checks of every frame
+    for (int f = first_frame; f < first_frame + frames; f++) begin
+      longint sof = frame_sof[f];
+      if (frame_height[f] != lines) begin
+        earliest = prev_sof + 2 > sof - 300 ? prev_sof + 2 : sof - 300;
+        add_action(earliest, sof - 4, ACT_WRITE, f, LINES_ADDR, 32'(frame_height[f]), '1, 0, 0);
+        lines = frame_height[f];
+      end
+      if (frame_enable[f] != en) begin
+        earliest = prev_sof + 2 > sof - 300 ? prev_sof + 2 : sof - 300;
+        if (!frame_enable[f] && f > first_frame && frame_last_slot[f - 1] + 2 > earliest) earliest = frame_last_slot[f - 1] + 2;
+        add_action(earliest, sof - 4, ACT_WRITE, f, CTRL_ADDR, 32'(frame_enable[f]), '1, 0, late_disable && !frame_enable[f]);
+        en = frame_enable[f];
+      end
+      if (status_each) begin
+        next_sof = (f + 1 < first_frame + frames) ? frame_sof[f + 1] : NEVER;
+        earliest = frame_last_valid[f] > frame_last_slot[f] + LATENCY ? frame_last_valid[f] : frame_last_slot[f] + LATENCY;
+        earliest = earliest + 24;
+        if (earliest + 260 <= next_sof) add_action(earliest, next_sof - 4, ACT_STATUS, f, '0, '0, '0, 0, 0);
+      end
+      prev_sof = sof;
+    end
+
+    // stable sort by start edge
+    while (actions.size() > 0) begin
+      a = actions.pop_front();
+      j = sorted.size();
+      while (j > 0 && sorted[j - 1].earliest > a.earliest) j--;
+      sorted.insert(j, a);
+    end
+    foreach (sorted[i]) begin
+      wait_edge(sorted[i].earliest);
+      run_action(sorted[i]);
+    end
+
+    // drain
+    stop = stim_end;
+    if (sb_last_edge + 1 > stop) stop = sb_last_edge + 1;
+    wait_edge(stop + 8);
+    if (sb_queue.size() != 0) error($sformatf("%0d expected blocks never seen", sb_queue.size()));
+    for (int f = first_frame; f < first_frame + frames; f++) begin
+      if (frame_seen[f] != frame_expected[f])
+        error($sformatf("frame %0d gave %0d blocks, expected %0d", f, frame_seen[f], frame_expected[f]));
+      if (frame_width[f] == 0) note($sformatf("frame %0d: %0d lines set, %0d blocks", f, frame_height[f], frame_seen[f]));
+      else if (frame_mode[f] == MODE_EXACT) note($sformatf("frame %0d: %0d x %0d, processed, %0d blocks", f, frame_width[f], frame_height[f], frame_seen[f]));
+      else note($sformatf("frame %0d: %0d x %0d, not processed, %0d blocks", f, frame_width[f], frame_height[f], frame_seen[f]));
+    end
+    if (final_status) status_check(first_frame + frames - 1);
+  endtask
+
+  task automatic replay(input longint delay, input bit use_derive, input bit status_each);
+    int first_frame;
+    int frames;
+    place_case(clk_edge + delay, -1, use_derive, first_frame, frames);
+    err_next_frame = first_frame;
+    pending_err = 0;
+    run_schedule(first_frame, frames, 0, status_each, 1);
+  endtask
+
+  // Bring-up with both resets asserted and both clocks running
+  task automatic bring_up();
+    real period_ns = 0.941;
+    logic [31:0] id;
+    for (int i = 0; i < MAX_EDGES; i++) stim[i] = '0;
+    for (int i = 0; i < 256; i++) begin
+      shadow_node[i] = '0;
+      node_known[i] = 0;
+    end
+    for (int i = 0; i < 2048; i++) begin
+      shadow_leaf[i] = '0;
+      leaf_known[i] = 0;
+    end
+    if ($value$plusargs("period_ns=%f", period_ns)) clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    if (clk_period_ps < 200) fatal("clk period below 200 ps");
+    clk_high_ps = clk_period_ps / 2;
+    void'($value$plusargs("cases=%s", case_root));
+    note($sformatf("clk %0d ps, pclk %0d ps", clk_period_ps, PCLK_PS));
+
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    vin_valid = 1'b0;
+    vin_sof = 1'b0;
+    vin_eol = 1'b0;
+    vin_luma = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    pstrb = '0;
+    pprot = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clocks_on = 1;
+
+    // hold both resets for several cycles of each clock
+    core_fall_time = 0.0;
+    t3_known = 0;
+    #40.0;
+    presetn = 1'b1;
+    #3.3;
+    rst_n = 1'b1;
+    wait_clk(8);
+    apb_monitor_on = 1;
+    video_check_on = 1;
+
+    read_after_core_reset(ID_ADDR, id);
+    trees = int'(id[3:0]);
+    if (id[31:16] != 16'h5352 || id[15:8] != 8'h01 || id[7:4] != 4'h0 || trees < 2 || trees > 4)
+      fatal($sformatf("ID %08h does not match the specification", id));
+    note($sformatf("ID %08h, NUM_TREES %0d", id, trees));
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_check(STATUS_ADDR, 32'h0, '1);
+    apb_check(LINES_ADDR, LINES_RESET, '1);
+  endtask
+
+  task automatic set_registers(input int lines, input int enable);
+    if (shadow_lines != 32'(lines)) apb_write(LINES_ADDR, 32'(lines), 4'hF);
+    if (shadow_ctrl != 32'(enable)) apb_write(CTRL_ADDR, 32'(enable), 4'hF);
+  endtask
+
+  // Longest run of consecutive valid samples in the stimulus
+  function automatic longint longest_valid_run(input longint start, input longint stop);
+    longint best = 0;
+    longint current = 0;
+    for (longint n = start; n < stop; n++) begin
+      if (stim[n][12]) current++;
+      else current = 0;
+      if (current > best) best = current;
+    end
+    return best;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained throughput and latency, the power workload
+  task automatic test_workload();
+    longint base;
+    longint longest;
+    int first_frame;
+    int frames;
+    real rate;
+    load_case("workload");
+    load_tables();
+    base = clk_edge + 40;
+    place_case(base, -1, 1, first_frame, frames);
+    longest = longest_valid_run(base, stim_end);
+    if (longest < 2000) error($sformatf("workload has only %0d consecutive valid cycles", longest));
+    note($sformatf("longest run of valid input: %0d cycles", longest));
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 0, 0, 1);
+    if (best_run == 0 || best_run_ns <= 0.0) begin
+      error("no continuous output measured");
+      return;
+    end
+    rate = 4.0 * best_run / best_run_ns;
+    if (max_latency != LATENCY) error($sformatf("largest latency %0d edges, expected %0d", max_latency, LATENCY));
+    note($sformatf("continuous output: %0d blocks in %0.3f ns", best_run, best_run_ns));
+    note($sformatf("trailing blocks leave %0d edges after their last real sample", max_trailing_latency));
+    $display("FIGURE out_gpixel_per_s %0.4f", rate);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE trailing_latency_cycles %0d", max_trailing_latency);
+    $display("FIGURE power_start_ns %0.3f", first_block_time);
+    $display("FIGURE power_end_ns %0.3f", last_block_time);
+  endtask
+
+  // idle: tables loaded, clock running, no valid samples
+  task automatic test_idle();
+    realtime start;
+    load_case("workload");
+    load_tables();
+    set_registers(40, 1);
+    wait_clk(64);
+    start = $realtime;
+    note("idle with vin_valid low");
+    wait_clk(4000);
+    if (blocks_checked != 0) error("blocks seen while idle");
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+    $display("FIGURE idle_start_ns %0.3f", start);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+  endtask
+
+  // geometry, extremes: model cases replayed against their vectors
+  task automatic test_case(input string name);
+    noise_on = 1;
+    load_case(name);
+    load_tables();
+    replay(40, 1, 0);
+  endtask
+
+  // Stray samples at both ends of the W + 8 cycles after a frame, and just outside them
+  task automatic test_window_edges();
+    int id;
+    longint stop;
+    longint last;
+    note("stray samples at the edges of the window after a frame");
+    set_registers(2, 0);
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+
+    // last cycle of the window
+    place_generated(clk_edge + 100, 16, 2, 0, 0, id, stop);
+    last = stop - 1;
+    stim[last + 16 + 8] = {1'b1, 1'b0, 1'b0, 10'd5};
+    wait_edge(last + 16 + 40);
+    apb_check(STATUS_ADDR, ERR_FRAME_BIT, STATUS_MASK);
+    apb_write(STATUS_ADDR, ERR_FRAME_BIT, 4'hF);
+
+    // first cycle of the window, which also holds the trailing slot
+    place_generated(clk_edge + 100, 16, 2, 0, 0, id, stop);
+    last = stop - 1;
+    stim[last + 1] = {1'b1, 1'b0, 1'b1, 10'd6};
+    wait_edge(last + 16 + 40);
+    apb_check(STATUS_ADDR, ERR_FRAME_BIT, STATUS_MASK);
+    apb_write(STATUS_ADDR, ERR_FRAME_BIT, 4'hF);
+
+    // first cycle after the window holds a stray sample, the next a vin_sof
+    place_generated(clk_edge + 100, 16, 2, 0, 0, id, stop);
+    last = stop - 1;
+    stim[last + 16 + 9] = {1'b1, 1'b0, 1'b0, 10'd7};
+    place_generated(last + 16 + 10, 16, 2, 0, 0, id, stop);
+    last = stop - 1;
+    place_generated(last + 16 + 9, 16, 2, 0, 0, id, stop);
+    wait_edge(sb_last_edge + 8);
+    if (sb_queue.size() != 0) error("frames around the window left blocks behind");
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+  endtask
+
+  // malformed: STATUS checked and cleared after every frame
+  task automatic test_malformed();
+    int all_err = 0;
+    noise_on = 1;
+    load_case("malformed");
+    for (int k = 0; k < int'(case_info[2]); k++) all_err |= int'(case_frames[k][2:0]);
+    if (32'(all_err) << 8 != case_info[3]) error($sformatf("frames.hex error bits %03b differ from info.hex %03b", 3'(all_err), case_info[3][2:0]));
+    load_tables();
+    replay(40, 0, 1);
+    test_window_edges();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tables: every pslverr case, loading during an unprocessed stream, access while BUSY
+  bit generator_stop = 0;
+  bit generator_done = 0;
+  longint generator_frames = 0;
+
+  task automatic unprocessed_stream(input int width, input int height);
+    longint start = clk_edge + 100;
+    longint stop;
+    int id;
+    generator_done = 0;
+    while (!generator_stop) begin
+      place_generated(start, width, height, 0, 0, id, stop);
+      generator_frames++;
+      wait_edge(start + 16);
+      start = stop + width + 8;
+    end
+    wait_edge(sb_last_edge + 4);
+    generator_done = 1;
+  endtask
+
+  task automatic test_pslverr_cases();
+    logic [15:0] unmapped[$];
+    logic [31:0] id;
+    note("checking every pslverr case of the register map");
+    unmapped = '{16'h0010, 16'h0014, 16'h0020, 16'h0100, 16'h0800, 16'h0FFC, 16'h1400, 16'h1FFC, 16'h2000,
+                 16'h3FFC, 16'h6000, 16'h7FFC, 16'h8000, 16'hC000, 16'hFFFC, 16'h0013, 16'hFFFF};
+    for (int t = 0; t < trees; t++) unmapped.push_back(node_addr(t, 63));
+    for (int t = trees; t < 4; t++) begin
+      unmapped.push_back(node_addr(t, 0));
+      unmapped.push_back(node_addr(t, 62));
+      unmapped.push_back(leaf_addr(t, 0, 0));
+      unmapped.push_back(leaf_addr(t, 63, 7));
+    end
+    foreach (unmapped[i]) begin
+      apb_refused(0, unmapped[i], '0, 4'h0);
+      apb_refused(1, unmapped[i], $urandom(), 4'hF);
+    end
+
+    // bits [1:0] of the address are ignored
+    apb_read(16'h0003, id);
+    if (id[31:16] != 16'h5352) error($sformatf("read of 0003 gave %08h, expected ID", id));
+    apb_check(16'h0006, shadow_ctrl, '1);
+    apb_check(16'h000F, shadow_lines, '1);
+
+    // ID is read only
+    apb_refused(1, ID_ADDR, 32'hFFFF_FFFF, 4'hF);
+    apb_refused(1, ID_ADDR, 32'h0, 4'h1);
+    apb_check(ID_ADDR, id, '1);
+
+    // FRAME_LINES never becomes 0
+    apb_write(LINES_ADDR, 32'h0000_00FF, 4'hF);
+    apb_refused(1, LINES_ADDR, 32'h0, 4'hF);
+    apb_refused(1, LINES_ADDR, 32'h0000_2000, 4'hF);
+    apb_refused(1, LINES_ADDR, 32'hFFFF_E000, 4'hF);
+    apb_refused(1, LINES_ADDR, 32'h0, 4'h1);
+    apb_check(LINES_ADDR, 32'h0000_00FF, '1);
+    apb_write(LINES_ADDR, 32'h0, 4'h2);
+    apb_write(LINES_ADDR, 32'h0, 4'h0);
+    apb_check(LINES_ADDR, 32'h0000_00FF, '1);
+    apb_write(LINES_ADDR, 32'h1234_5600, 4'h2);
+    apb_check(LINES_ADDR, 32'h0000_16FF, '1);
+    apb_write(LINES_ADDR, 32'hFFFF_FFFF, 4'hF);
+    apb_check(LINES_ADDR, 32'h0000_1FFF, '1);
+    apb_write(LINES_ADDR, 32'h0000_0001, 4'hF);
+    apb_check(LINES_ADDR, 32'h0000_0001, '1);
+
+    // CTRL and STATUS fields
+    apb_write(CTRL_ADDR, 32'hFFFF_FFFE, 4'hF);
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_write(CTRL_ADDR, 32'hFFFF_FFFF, 4'hE);
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_write(CTRL_ADDR, 32'h0000_0001, 4'h1);
+    apb_check(CTRL_ADDR, 32'h1, '1);
+    apb_write(CTRL_ADDR, 32'h0, 4'h0);
+    apb_check(CTRL_ADDR, 32'h1, '1);
+    apb_write(CTRL_ADDR, 32'h0, 4'hF);
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_write(STATUS_ADDR, 32'hFFFF_FFFF, 4'hF);
+    apb_check(STATUS_ADDR, 32'h0, '1);
+
+    // nothing else changed
+    check_all_nodes();
+    for (int t = 0; t < trees; t++) begin
+      check_shadow(leaf_addr(t, 0, 0));
+      check_shadow(leaf_addr(t, 63, 7));
+    end
+  endtask
+
+  task automatic test_strobes();
+    logic [15:0] node;
+    logic [15:0] leaf;
+    note("checking byte strobes on tables");
+    node = node_addr(trees - 1, 17);
+    leaf = leaf_addr(1, 33, 5);
+    apb_write(node, 32'hA5A5_A5A5, 4'h0);
+    check_shadow(node);
+    apb_write(node, 32'hFFFF_FF5A, 4'h1);
+    check_shadow(node);
+    apb_write(node, 32'h0003_C300, 4'h6);
+    check_shadow(node);
+    apb_write(node, 32'hFFFF_FFFF, 4'hF);
+    apb_check(node, NODE_MASK, '1);
+    apb_write(leaf, 32'h1234_5678, 4'h0);
+    check_leaf(1, 33);
+    apb_write(leaf, 32'hDEAD_BEEF, 4'h5);
+    check_leaf(1, 33);
+    apb_write(leaf, 32'h0BAD_F00D, 4'hA);
+    check_leaf(1, 33);
+    apb_write(leaf_addr(1, 33, 7), 32'hFFFF_FFFF, 4'h8);
+    check_leaf(1, 33);
+    restore_entry(node);
+    for (int w = 0; w < 8; w++) restore_entry(leaf_addr(1, 33, w));
+    check_shadow(node);
+    check_leaf(1, 33);
+  endtask
+
+  task automatic test_tables();
+    int first_frame;
+    int frames;
+    int i;
+    noise_on = 1;
+    load_case("workload");
+
+    // load and read back every entry while an unprocessed stream runs with continuous valid
+    set_registers(4, 0);
+    generator_stop = 0;
+    fork
+      unprocessed_stream(3840, 4);
+    join_none
+    wait_edge(clk_edge + 200);
+    note("writing every table entry during an unprocessed 3840-wide stream");
+    for (int t = 0; t < trees; t++) begin
+      for (int n = 0; n < 63; n++) apb_write(node_addr(t, n), case_nodes[t * 63 + n], 4'hF);
+    end
+    for (i = 0; i < trees * 512; i++) apb_write(leaf_addr(i / 512, (i / 8) % 64, i % 8), case_leaves[i], 4'hF);
+    note("reading back every table entry");
+    check_all_nodes();
+    for (i = 0; i < trees * 512; i++) check_shadow(leaf_addr(i / 512, (i / 8) % 64, i % 8));
+    generator_stop = 1;
+    wait (generator_done);
+    if (sb_queue.size() != 0) error("unprocessed stream left blocks behind");
+    note($sformatf("unprocessed stream: %0d frames of 3840 x 4, %0d blocks checked", generator_frames, blocks_checked));
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+
+    test_pslverr_cases();
+
+    // processed frames against the model, with table accesses while BUSY
+    place_case(clk_edge + 400, -1, 1, first_frame, frames);
+    add_action(frame_sof[first_frame] + 300, -1, ACT_BUSY_TABLES, first_frame, '0, '0, '0, 0, 0);
+    add_action(frame_sof[first_frame + 1] + 300, -1, ACT_READ, first_frame + 1, STATUS_ADDR, BUSY_BIT, STATUS_MASK, 0, 0);
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 0, 0, 1);
+    check_shadow(node_addr(0, 0));
+    check_shadow(leaf_addr(trees - 1, 5, 3));
+
+    test_strobes();
+    spot_check(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // enable: ENABLE between and during frames, stopped source, minimum blanking
+  task automatic test_enable();
+    int first_frame;
+    int frames;
+    longint sof;
+    longint stop;
+    logic [15:0] leaf;
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    longint done_pedge;
+    noise_on = 1;
+    load_case("workload");
+    load_tables();
+    set_registers(40, 0);
+
+    // ENABLE 1 then 0 across W + 8 blanking; the clearing write starts after the flush line
+    note("frames processed, then not processed, across the minimum blanking");
+    place_case(clk_edge + 400, -1, 1, first_frame, frames);
+    frame_enable[first_frame + 1] = 0;
+    frame_mode[first_frame + 1] = MODE_ZERO;
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 1, 0, 1);
+
+    // ENABLE 0 then 1; set during the unprocessed frame, which stays unprocessed
+    note("frames not processed, then processed, across the minimum blanking");
+    place_case(clk_edge + 400, -1, 1, first_frame, frames);
+    frame_enable[first_frame] = 0;
+    frame_mode[first_frame] = MODE_ZERO;
+    sof = frame_sof[first_frame + 1];
+    leaf = leaf_addr(0, 9, 2);
+    add_action(sof - 150, sof - 20, ACT_READ, first_frame, STATUS_ADDR, 32'h0, STATUS_MASK, 0, 0);
+    add_action(sof - 110, sof - 20, ACT_READ, first_frame, leaf, shadow_leaf[leaf_index(leaf)], '1, 0, 0);
+    add_action(sof + 200, -1, ACT_READ, first_frame + 1, STATUS_ADDR, BUSY_BIT, STATUS_MASK, 0, 0);
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 0, 0, 1);
+
+    // ENABLE cleared mid-frame and set again; the frame stays cut, the next one is processed
+    note("ENABLE cleared and set again during a processed frame");
+    place_case(clk_edge + 400, -1, 1, first_frame, frames);
+    sof = frame_sof[first_frame];
+    add_action(sof + 1300, -1, ACT_WRITE, first_frame, CTRL_ADDR, 32'h0, '1, 0, 0);
+    add_action(sof + 1420, -1, ACT_READ, first_frame, STATUS_ADDR, 32'h0, STATUS_MASK, 0, 0);
+    add_action(sof + 1500, -1, ACT_READ, first_frame, leaf, shadow_leaf[leaf_index(leaf)], '1, 0, 0);
+    add_action(sof + 1600, -1, ACT_WRITE, first_frame, CTRL_ADDR, 32'h1, '1, 0, 0);
+    add_action(sof + 1800, -1, ACT_READ, first_frame, STATUS_ADDR, 32'h0, STATUS_MASK, 0, 0);
+    add_action(frame_sof[first_frame + 1] + 200, -1, ACT_READ, first_frame + 1, STATUS_ADDR, BUSY_BIT, STATUS_MASK, 0, 0);
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 0, 0, 1);
+    if (frame_cut_end[first_frame] == NEVER) error("mid-frame ENABLE write did not cut the frame");
+
+    // a processed frame whose source stops mid-frame keeps BUSY until ENABLE is cleared
+    note("source stops in a processed frame");
+    sof = case_frames[0][63:32];
+    place_case(clk_edge + 400, sof + 64 * 21 + 37, 1, first_frame, frames);
+    err_next_frame = first_frame;
+    run_schedule(first_frame, frames, 0, 0, 0);
+    wait_clk(100);
+    apb_check(STATUS_ADDR, BUSY_BIT, STATUS_MASK);
+    apb_refused(0, leaf, '0, 4'h0);
+    apb_refused(1, leaf, 32'h0, 4'hF);
+    apb_write(CTRL_ADDR, 32'h0, 4'hF);
+    done_pedge = xfer_done_pedge;
+    apb(1, leaf, 32'h5A5A_0F0F, 4'hF, done_pedge + 4, 0, rdata, err, dropped);
+    if (err) error("leaf write four pclk cycles after ENABLE was cleared was refused");
+    else note_write(leaf, 32'h5A5A_0F0F, 4'hF);
+    check_shadow(leaf);
+    restore_entry(leaf);
+    check_shadow(leaf);
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+
+    // the stopped frame is still open, so the next vin_sof is a framing error
+    stop = clk_edge + 20;
+    stim[stop] = {1'b1, 1'b1, 1'b0, 10'd512};
+    wait_edge(stop + 40);
+    apb_check(STATUS_ADDR, ERR_FRAME_BIT, STATUS_MASK);
+    apb_write(STATUS_ADDR, ERR_FRAME_BIT, 4'hF);
+    apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
+
+    note("processed frames after the stopped one");
+    replay(400, 1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset helpers
+  realtime pulse_offset = 0.0;
+  realtime pulse_width = 0.0;
+  bit pulse_request = 0;
+  bit pulse_done = 0;
+
+  // Pulses rst_n a set time after the next setup edge
+  initial begin
+    forever begin
+      wait (pulse_request);
+      pulse_request = 0;
+      wait (xfer_setup_seen);
+      #(clear_of_edges($realtime + pulse_offset) - $realtime);
+      rst_n = 1'b0;
+      #(clear_of_edges($realtime + pulse_width) - $realtime);
+      rst_n = 1'b1;
+      pulse_done = 1;
+    end
+  end
+
+  function automatic int core_class();
+    realtime period = PCLK_PS / 1000.0;
+    if (core_fall_time < 0.0 || core_fall_time >= xfer_done_time) return MUST_SERVE;
+    if (core_fall_time >= xfer_done_time - period) return EITHER;
+    if (core_fall_time >= xfer_setup_time) return MUST_REFUSE;
+    if (!t3_known) return MUST_REFUSE;
+    if (xfer_setup_pedge < t3_pedge) return MUST_REFUSE;
+    if (xfer_setup_pedge == t3_pedge) return EITHER;
+    return MUST_SERVE;
+  endfunction
+
+  int class_count [3] = '{0, 0, 0};
+  int refused_count = 0;
+  int either_served = 0;
+
+  function automatic void judge_core(input logic err, input string what);
+    int c = core_class();
+    class_count[c]++;
+    if (err) refused_count++;
+    if (c == EITHER && !err) either_served++;
+    if (c == MUST_SERVE && err)
+      error($sformatf("%s refused: setup at pclk edge %0d, third pclk edge after E3 is %0d", what, xfer_setup_pedge, t3_pedge));
+    if (c == MUST_REFUSE && !err)
+      error($sformatf("%s served during or too soon after a core reset: setup at pclk edge %0d, T3 %0s",
+                      what, xfer_setup_pedge, t3_known ? $sformatf("%0d", t3_pedge) : "not reached"));
+  endfunction
+
+  // Back-to-back reads from the first cycle after release until one is served
+  task automatic read_after_core_reset(input logic [15:0] addr, output logic [31:0] data);
+    logic err;
+    bit dropped;
+    int tries = 0;
+    do begin
+      apb(0, addr, '0, 4'h0, -1, 0, data, err, dropped);
+      judge_core(err, $sformatf("read of %04h after a core reset", addr));
+      tries++;
+    end while ((err || !rst_n || !t3_known || xfer_setup_pedge <= t3_pedge) && tries < 64 && !finished);
+    if (err) error("no access served after a core reset");
+  endtask
+
+  task automatic check_core_reset_values();
+    logic [31:0] data;
+    read_after_core_reset(CTRL_ADDR, data);
+    if (data != 32'h0) error($sformatf("CTRL %08h after a core reset, expected 0", data));
+    shadow_ctrl = '0;
+    shadow_lines = LINES_RESET;
+    apb_check(LINES_ADDR, LINES_RESET, '1);
+    apb_check(STATUS_ADDR, 32'h0, '1);
+  endtask
+
+  // Asserts rst_n just after the output sample before edge n, holds it for cycles edges
+  task automatic core_reset_before_edge(input longint n, input int cycles);
+    wait_edge(n - 1);
+    #((clk_period_ps - CLK_LEAD_PS / 2) / 1000.0);
+    rst_n = 1'b0;
+    wait_clk(cycles);
+    #((clk_high_ps / 2) / 1000.0);
+    rst_n = 1'b1;
+    note($sformatf("core reset from before edge %0d to after edge %0d", n, clk_edge));
+  endtask
+
+  int interrupted_count = 0;
+  int written_count = 0;
+
+  // One R2 case: a node write, leaf read or leaf write interrupted by a core reset
+  task automatic interrupted_access(input int iteration, input int kind, input int width);
+    int t = $urandom_range(trees - 1, 0);
+    int n = $urandom_range(62, 0);
+    int l = $urandom_range(63, 0);
+    int w = $urandom_range(7, 0);
+    logic [15:0] addr_x;
+    logic [15:0] addr_y;
+    logic [31:0] old_x;
+    logic [31:0] new_x;
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    bit may_be_old;
+    bit may_be_new;
+    int tries = 0;
+    bit settled = 0;
+    string what;
+    bit interrupted;
+
+    if (kind == 0) begin
+      addr_x = node_addr(t, n);
+      addr_y = node_addr(t, (n + 1) % 63);
+      new_x = $urandom() & NODE_MASK;
+      apb_write(addr_y, $urandom() & NODE_MASK, 4'hF);
+    end else begin
+      addr_x = leaf_addr(t, l, w);
+      addr_y = leaf_addr(t, l, (w + 1) % 8);
+      new_x = $urandom();
+      apb_write(addr_y, $urandom(), 4'hF);
+    end
+    old_x = shadow_value(addr_x);
+    if (kind == 0) what = $sformatf("node write %04h (reset %0d cycles)", addr_x, width);
+    else if (kind == 1) what = $sformatf("leaf read %04h (reset %0d cycles)", addr_x, width);
+    else what = $sformatf("leaf write %04h (reset %0d cycles)", addr_x, width);
+
+    // the interrupted transfer, back to back after the neighbour write
+    pulse_offset = 0.2 + ((iteration * 2731) % 24000) / 1000.0;
+    pulse_width = width * clk_period_ps / 1000.0;
+    pulse_done = 0;
+    xfer_setup_seen = 0;
+    pulse_request = 1;
+    apb(kind != 1, addr_x, new_x, 4'hF, -1, 0, rdata, err, dropped);
+    judge_core(err, what);
+    interrupted = err;
+    may_be_old = 1;
+    may_be_new = kind != 1;
+    if (!err && kind != 1) may_be_old = 0;
+    if (!err && kind == 1 && rdata != old_x) error($sformatf("%s returned %08h, expected %08h", what, rdata, old_x));
+
+    // back-to-back reads until one is served after the reset
+    while (!settled && tries < 64 && !finished) begin
+      apb(0, addr_x, '0, 4'h0, -1, 0, rdata, err, dropped);
+      judge_core(err, $sformatf("read back after %s", what));
+      if (!err) begin
+        if (!((may_be_old && rdata == old_x) || (may_be_new && rdata == new_x)))
+          error($sformatf("read back after %s gave %08h (old %08h allowed %0d, new %08h allowed %0d)", what, rdata,
+                          old_x, may_be_old, new_x, may_be_new));
+        may_be_old = rdata == old_x;
+        may_be_new = rdata == new_x && kind != 1;
+        set_shadow(addr_x, rdata);
+        settled = pulse_done && rst_n && t3_known && xfer_setup_pedge > t3_pedge;
+      end
+      tries++;
+    end
+    if (!settled) error($sformatf("no access served after %s", what));
+    wait (pulse_done);
+    if (interrupted) interrupted_count++;
+    if (interrupted && kind != 1 && may_be_new && !may_be_old) written_count++;
+
+    // no other address changed
+    if (kind == 0) begin
+      check_shadow(addr_y);
+      check_shadow(node_addr(t, (n + 62) % 63));
+      check_shadow(node_addr((t + 1) % trees, n));
+    end else begin
+      check_leaf(t, l);
+      check_shadow(leaf_addr((t + 1) % trees, l, w));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    int first_frame;
+    int frames;
+    int id;
+    longint stop;
+    longint sof;
+    longint eol;
+    longint release_edge;
+    logic [31:0] data;
+    noise_on = 1;
+    load_case("workload");
+    load_tables();
+
+    // reset in mid-traffic of a processed frame
+    note("core reset in the middle of a processed frame");
+    set_registers(40, 1);
+    sof = case_frames[1][63:32];
+    place_case(clk_edge + 400, sof, 1, first_frame, frames);
+    core_reset_before_edge(frame_sof[first_frame] + 1234, 12);
+    if (blocks_dropped == 0) error("no blocks were in flight at the core reset");
+    check_core_reset_values();
+    wait_edge(stim_end + 64);
+    if (frame_seen[first_frame] == 0) error("no blocks before the core reset");
+    note($sformatf("%0d blocks before the reset, %0d dropped with it", frame_seen[first_frame], blocks_dropped));
+    note("tables kept through the core reset");
+    replay(400, 1, 0);
+
+    // reset in horizontal blanking, samples of the old frame ignored afterwards
+    note("core reset in horizontal blanking");
+    set_registers(8, 0);
+    place_generated(clk_edge + 100, 24, 8, 0, 40, id, stop);
+    eol = frame_sof[id] + 4 * 64 - 41;
+    if (!stim[eol][10]) fatal("bench lost the end of line 3");
+    core_reset_before_edge(eol + 20, 6);
+    check_core_reset_values();
+    wait_edge(stop + 64);
+    if (frame_seen[id] != 3 * 24) error($sformatf("%0d blocks before the reset in blanking, expected 72", frame_seen[id]));
+    apb_check(STATUS_ADDR, 32'h0, '1);
+
+    // first sample at E3; samples at E1 and E2 are not taken
+    note("vin_sof at E1, E2 and E3 after a core reset, FRAME_LINES at its reset value");
+    release_edge = clk_edge + 40;
+    stim[release_edge + 1] = {1'b1, 1'b1, 1'b0, 10'd100};
+    stim[release_edge + 2] = {1'b1, 1'b1, 1'b0, 10'd200};
+    id = new_frame();
+    frame_sof[id] = release_edge + 3;
+    frame_height[id] = 2160;
+    stop = generate_frame(release_edge + 3, 8, 2160, 0, 0);
+    wait_edge(release_edge - 10);
+    #0.2;
+    rst_n = 1'b0;
+    wait_edge(release_edge);
+    #0.2;
+    rst_n = 1'b1;
+    if (derive_blocks(release_edge + 3, stop, id, 1) != 1) fatal("frame at E3 not found");
+    push_derived(1);
+    place_generated(stop + 8 + 8, 16, 5, 0, 0, first_frame, stop);
+    check_core_reset_values();
+    wait_edge(release_edge + 10);
+    apb_write(LINES_ADDR, 32'd5, 4'hF);
+    wait_edge(sb_last_edge + 8);
+    if (frame_seen[id] != 8 * 2160 || frame_seen[first_frame] != 16 * 5)
+      error($sformatf("frames after reset gave %0d and %0d blocks, expected 17280 and 80", frame_seen[id], frame_seen[first_frame]));
+    apb_check(STATUS_ADDR, 32'h0, '1);
+    note($sformatf("frames after reset: %0d and %0d blocks", frame_seen[id], frame_seen[first_frame]));
+
+    // R2: reset width 1 to 30 cycles at sliding phase during pending table accesses
+    note("core reset during pending node writes, leaf reads and leaf writes");
+    for (int i = 0; i < 90 && !finished; i++) begin
+      interrupted_access(i, i % 3, 1 + i / 3);
+      if (i % 15 == 14) note($sformatf("%0d interrupted accesses done", i + 1));
+    end
+    note($sformatf("%0d of 90 accesses interrupted, %0d interrupted writes took effect", interrupted_count, written_count));
+    note($sformatf("transfers near a reset: %0d to be served, %0d to be refused, %0d free (%0d of them served), %0d refused in all",
+                   class_count[MUST_SERVE], class_count[MUST_REFUSE], class_count[EITHER], either_served, refused_count));
+    check_all_nodes();
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_check(LINES_ADDR, LINES_RESET, '1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset
+  bit side_done = 0;
+  bit schedule_done = 0;
+  logic [31:0] side_rdata;
+  logic side_err;
+  bit side_dropped;
+  bit side_write = 0;
+  logic [15:0] side_addr;
+  logic [31:0] side_data;
+  longint side_setup_at = -1;
+  bit side_abortable = 0;
+
+  task automatic side_transfer();
+    side_done = 0;
+    fork
+      begin
+        apb(side_write, side_addr, side_data, 4'hF, side_setup_at, side_abortable, side_rdata, side_err, side_dropped);
+        side_done = 1;
+      end
+    join_none
+  endtask
+
+  int apb_reset_interrupts = 0;
+  int apb_reset_completions = 0;
+
+  // One APB reset case: a transfer dropped by presetn, then a read set up at P0 to P4
+  task automatic apb_reset_case(input int iteration, input logic [15:0] first_addr, input bit first_write,
+                                input logic [31:0] first_data, input logic [15:0] read_addr,
+                                output logic [31:0] read_data, output bit first_completed);
+    realtime fall;
+    longint release_pedge;
+    int setup_index;
+    side_write = first_write;
+    side_addr = first_addr;
+    side_data = first_data;
+    side_setup_at = -1;
+    side_abortable = 1;
+    xfer_setup_seen = 0;
+    side_transfer();
+    wait (xfer_setup_seen);
+    fall = clear_of_edges($realtime + 0.3 + ((iteration * 3137) % 28000) / 1000.0);
+    #(fall - $realtime);
+    first_completed = side_done;
+    if (!side_done) apb_reset_interrupts++;
+    if (side_done && side_err && first_write) error($sformatf("write of %04h before an APB reset refused", first_addr));
+    presetn = 1'b0;
+    wait (side_done);
+    if (!side_dropped && !first_completed) first_completed = 1;
+    if (!side_dropped) apb_reset_completions++;
+
+    // read with its setup phase at P0 (in reset) to P4
+    release_pedge = pclk_edge + 2 + iteration % 4;
+    setup_index = iteration % 5;
+    side_write = 0;
+    side_addr = read_addr;
+    side_setup_at = release_pedge + setup_index;
+    side_abortable = 0;
+    side_transfer();
+    while (pclk_edge < release_pedge) @(posedge pclk);
+    #(1.3 + (iteration % 7) * 0.41);
+    presetn = 1'b1;
+    wait (side_done);
+    if (side_err) error($sformatf("read of %04h set up at P%0d after an APB reset refused", read_addr, setup_index));
+    if (xfer_done_pedge <= release_pedge + 3)
+      error($sformatf("read set up at P%0d completed at pclk edge %0d, before P3 %0d", setup_index, xfer_done_pedge, release_pedge + 3));
+    read_data = side_rdata;
+  endtask
+
+  task automatic test_reset_apb();
+    int first_frame;
+    int frames;
+    logic [31:0] data;
+    logic [31:0] id;
+    logic [15:0] addr_x;
+    logic [31:0] old_x;
+    logic [31:0] new_x;
+    bit completed;
+    int t;
+    int n;
+    noise_on = 1;
+    load_case("workload");
+    load_tables();
+    apb_read(ID_ADDR, id);
+
+    // table writes dropped by an APB reset while idle
+    note("APB reset during table writes");
+    for (int i = 0; i < 16 && !finished; i++) begin
+      t = $urandom_range(trees - 1, 0);
+      n = $urandom_range(62, 0);
+      if (i % 2 == 0) begin
+        addr_x = node_addr(t, n);
+        new_x = $urandom() & NODE_MASK;
+      end else begin
+        addr_x = leaf_addr(t, n, i % 8);
+        new_x = $urandom();
+      end
+      old_x = shadow_value(addr_x);
+      apb_reset_case(i, addr_x, 1, new_x, addr_x, data, completed);
+      if (!(data == new_x || (!completed && data == old_x)))
+        error($sformatf("%04h reads %08h after an APB reset, old %08h new %08h", addr_x, data, old_x, new_x));
+      set_shadow(addr_x, data);
+      if (i % 2 == 0) begin
+        check_shadow(node_addr(t, (n + 1) % 63));
+        check_shadow(node_addr(t, (n + 62) % 63));
+      end else begin
+        check_leaf(t, n);
+      end
+      restore_entry(addr_x);
+    end
+    spot_check(8);
+
+    // APB resets during processed video, which must continue unaffected
+    note("APB resets during processed frames");
+    set_registers(40, 1);
+    place_case(clk_edge + 400, -1, 1, first_frame, frames);
+    err_next_frame = first_frame;
+    schedule_done = 0;
+    fork
+      begin
+        run_schedule(first_frame, frames, 0, 0, 1);
+        schedule_done = 1;
+      end
+    join_none
+    wait_edge(frame_sof[first_frame] + 100);
+    for (int i = 16; clk_edge < stim_end - 600 && !finished; i++) begin
+      case (i % 4)
+        0: begin
+          apb_reset_case(i, LINES_ADDR, 1, 32'd40, LINES_ADDR, data, completed);
+          if (data != 32'd40) error($sformatf("FRAME_LINES %08h after an APB reset", data));
+        end
+        1: begin
+          apb_reset_case(i, ID_ADDR, 0, '0, ID_ADDR, data, completed);
+          if (data != id) error($sformatf("ID %08h after an APB reset", data));
+        end
+        2: begin
+          apb_reset_case(i, CTRL_ADDR, 1, 32'h1, CTRL_ADDR, data, completed);
+          if (data != 32'h1) error($sformatf("CTRL %08h after an APB reset", data));
+        end
+        default: begin
+          apb_reset_case(i, STATUS_ADDR, 0, '0, STATUS_ADDR, data, completed);
+          if ((data & 32'h700) != 0) error($sformatf("STATUS %08h after an APB reset", data));
+        end
+      endcase
+      if (i % 8 == 7) note($sformatf("%0d APB resets done", i + 1));
+    end
+    wait (schedule_done);
+    note($sformatf("%0d transfers open at an APB reset, %0d of all first transfers completed", apb_reset_interrupts, apb_reset_completions));
+    spot_check(8);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each test runs in its own process, which keeps the generated code of each one apart
+  int test_id = 0;
+  bit test_done = 0;
+  event test_start;
+
+  initial begin
+    @(test_start);
+    if (test_id == 1) begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 2) begin
+      test_idle();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 3) begin
+      test_case("geometry");
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 4) begin
+      test_case("extremes");
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 5) begin
+      test_malformed();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 6) begin
+      test_tables();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 7) begin
+      test_enable();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 8) begin
+      test_reset_core();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_id == 9) begin
+      test_reset_apb();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    string name;
+    int id = 0;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    test_name = name;
+    case (name)
+      "workload": id = 1;
+      "idle": id = 2;
+      "geometry": id = 3;
+      "extremes": id = 4;
+      "malformed": id = 5;
+      "tables": id = 6;
+      "enable": id = 7;
+      "reset_core": id = 8;
+      "reset_apb": id = 9;
+      default: fatal($sformatf("unknown test %s", name));
+    endcase
+    watchdog_ns = 900000.0;
+    if (id != 0) begin
+      bring_up();
+      test_id = id;
+      -> test_start;
+      wait (test_done);
+      wait_clk(20);
+      note($sformatf("%0d blocks checked, %0d APB transfers", blocks_checked, apb_count));
+      finish_pass();
+    end
+  end
+
+endmodule
