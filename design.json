@@ -73,7 +73,8 @@
    "+test=tables",
    "+test=enable",
    "+test=reset_core",
-   "+test=reset_apb"
+   "+test=reset_apb",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/interface.rst",

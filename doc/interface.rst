@@ -409,11 +409,15 @@ The first sample that can be taken is the one at E3. After reset the block
 waits for a ``vin_sof``, so samples of a frame in progress are ignored.
 
 The APB side learns of a core reset at once, however short the pulse, and
-ends an open transfer with ``pslverr``. It starts no new request until the
+ends an open transfer with ``pslverr``. While the core is down, a new transfer
+ends with ``pslverr`` in its first access cycle, with no wait state. It starts no new request until the
 core has left reset and has seen the request low. The first transfer that the
 core then serves is one whose setup phase ends at the third rising edge of
-``pclk`` after E3 or later, or one edge later where a synchronizer resolves
-late. Earlier transfers end with ``pslverr``. A transfer that a core reset
+``pclk`` after E3 or later. It moves one edge later where a synchronizer
+resolves late, or where the core must first see a request that was open at
+the reset go low. It moves one edge earlier where ``rst_n`` was low for less
+than one ``clk`` cycle, since the APB side then samples ``core_ready`` before
+the core has cleared it. Earlier transfers end with ``pslverr``. A transfer that a core reset
 interrupts may or may not have written its own address, and no other address
 changes.
 
@@ -464,6 +468,8 @@ When requests meet
      - Later patches of the frame are not processed and give zero detail. ``BUSY`` falls as described above.
    * - ``ENABLE`` written 1 mid-frame
      - No effect until the next ``vin_sof``.
+   * - A source that stops mid-frame
+     - The frame stays open, whatever ``ENABLE`` does. The next ``vin_sof`` sets ``ERR_FRAME`` and that frame is ignored, so a new source is taken from its second ``vin_sof``. Writing ``ENABLE`` to 0 still unlocks the tables as above.
    * - A leaf store read by the pipeline and by the configuration
      - Never in one cycle: the pipeline reads only for processed patches, and a table access is refused while ``BUSY`` is set.
    * - Two accesses to one leaf word
@@ -483,5 +489,9 @@ Test mode
 With ``test_mode`` at 1 the APB domain runs on ``clk`` and the reset
 synchronizers pass their reset input straight through, so that one clock
 shifts all eight scan chains at 100 MHz. ``scan_en`` enables every clock gate.
+With ``scan_en`` at 0 the block then works as in functional mode, except that
+APB transfers are timed by ``clk`` and ``pclk`` is not used, and after a reset
+the first sample is taken at E1 and the APB side takes a transfer at the first
+rising edge of ``clk`` after ``presetn`` rises.
 The scan chains are stitched after synthesis, and their order is given in the
 flow's scan report.

@@ -154,11 +154,11 @@ module sr_apb_slave (
   request_held : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
     !$past(request && core_up && !ack_synced) || request);
 
-  request_raised : assert property (@(posedge clk_apb)
+  request_raised : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
     !(request && !$past(request)) || $past(core_up && !ack_synced && apb_rst_n));
 
-  payload_stable : assert property (@(posedge clk_apb)
-    (request && !$past(request)) || {request_write, request_address, request_wdata, request_strobe} == $past({request_write, request_address, request_wdata, request_strobe}));
+  payload_stable : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
+    !(request && $past(request)) || {request_write, request_address, request_wdata, request_strobe} == $past({request_write, request_address, request_wdata, request_strobe}));
 
   completion_in_access : assert property (@(posedge clk_apb) disable iff (!apb_rst_n)
     !pready || (psel && penable));

@@ -11,7 +11,7 @@ module sr_coef_sum #(
   output logic [36*9-1:0]          s11_coef
 );
 
-  // Register the sums of each output in its own group
+  // Sum each coefficient over the trees, one gated group per output
   for (genvar output_index = 0; output_index < 4; output_index++) begin : g_output
     logic        s11_clk;
     logic [80:0] coef_sum;

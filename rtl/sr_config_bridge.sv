@@ -173,9 +173,15 @@ module sr_config_bridge #(
     end
   end
 
+  // Replace the addressed word by constant slices to avoid a variable-offset write
   always_comb begin
-    leaf_wdata = leaf_current;
-    leaf_wdata[32*word_select +: 32] = merged_word;
+    for (int word = 0; word < 8; word++) begin
+      if (32'(word_select) == word) begin
+        leaf_wdata[32*word +: 32] = merged_word;
+      end else begin
+        leaf_wdata[32*word +: 32] = leaf_current[32*word +: 32];
+      end
+    end
   end
 
   // Captured operands and response

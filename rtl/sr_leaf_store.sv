@@ -24,7 +24,7 @@ module sr_leaf_store #(
   logic [5:0]   ram_address;
   logic [255:0] ram_rdata;
 
-  // Read for a valid, processed patch in S9; the configuration port owns every other cycle
+  // Give the port to a valid, processed patch in S8 and to the configuration side otherwise
   assign pipeline_read = stage_valid[8] & stage_processed[8];
   assign ram_ce = pipeline_read | leaf_request;
   assign ram_we = ~pipeline_read & leaf_request & leaf_write;
@@ -46,7 +46,7 @@ module sr_leaf_store #(
   assign leaf_rdata = ram_rdata;
 
   // Check that table access and the pipeline never meet
-  always_ff @(posedge clk_always) begin
+  always @(posedge clk_always) begin
     if (core_rst_n) begin
       assert (!(leaf_request && pipeline_read));
     end

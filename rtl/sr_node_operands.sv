@@ -6,18 +6,23 @@ module sr_node_operands (
   output logic [30:0] operands
 );
 
+  logic [3:0] code_a;
+  logic [3:0] code_b;
   logic [9:0] feature_a;
   logic [9:0] feature_b;
+
+  assign code_a = record[3:0];
+  assign code_b = record[7:4];
 
   // Select both features; codes 9 to 15 read as zero
   always_comb begin
     feature_a = '0;
     feature_b = '0;
     for (int i = 0; i < 9; i++) begin
-      if (record[3:0] == 4'(i)) begin
+      if (code_a == 4'(i)) begin
         feature_a = sample[10*i +: 10];
       end
-      if (record[7:4] == 4'(i)) begin
+      if (code_b == 4'(i)) begin
         feature_b = sample[10*i +: 10];
       end
     end

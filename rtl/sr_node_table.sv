@@ -1,13 +1,13 @@
 // Node record table
 
 module sr_node_table (
-  input  logic            clk_table,
-  input  logic            scan_en,
-  input  logic            node_write,
-  input  logic [5:0]      node_index,
-  input  logic [18:0]     node_wdata,
-  input  logic [5:0]      node_read_index,
-  output logic [18:0]     node_rdata,
+  input  logic             clk_table,
+  input  logic             scan_en,
+  input  logic             node_write,
+  input  logic [5:0]       node_index,
+  input  logic [18:0]      node_wdata,
+  input  logic [5:0]       node_read_index,
+  output logic [18:0]      node_rdata,
   output logic [63*19-1:0] records
 );
 

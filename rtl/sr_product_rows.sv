@@ -1,8 +1,8 @@
 // Radix-4 Booth partial products
 
 module sr_product_rows (
-  input  logic [8:0]    coefficient,
-  input  logic [9:0]    sample,
+  input  logic [8:0]      coefficient,
+  input  logic [9:0]      sample,
   output logic [6*23-1:0] rows
 );
 

@@ -15,7 +15,7 @@ module sr_regressor (
   localparam int S12_ROWS = 12;
   localparam int HIGH_WIDTH = WIDTH - 12;
 
-  // Sign corrections of all Booth rows plus the rounding constant
+  // Take back the inverted sign bits of all 45 Booth rows and add the rounding constant
   localparam logic [WIDTH-1:0] ROW_OFFSET = WIDTH'(32 - 9 * 341 * 2048);
 
   for (genvar output_index = 0; output_index < 4; output_index++) begin : g_output
@@ -28,6 +28,8 @@ module sr_regressor (
     logic [HIGH_WIDTH-1:0]         high_total_carry;
     logic [HIGH_WIDTH-1:0]         high_selected;
     logic [16:0]                   scaled;
+    logic                          overflow;
+    logic [10:0]                   saturated;
     logic [10:0]                   detail;
 
     logic s12_clk;
@@ -147,15 +149,9 @@ module sr_regressor (
     assign high_selected = s14_low_carry ? s14_high_carry : s14_high;
     assign scaled = {high_selected, s14_low};
 
-    always_comb begin
-      if (scaled[16:10] == {7{scaled[16]}}) begin
-        detail = scaled[10:0];
-      end else if (scaled[16]) begin
-        detail = 11'h400;
-      end else begin
-        detail = 11'h3ff;
-      end
-    end
+    assign overflow = scaled[16:10] != {7{scaled[16]}};
+    assign saturated = scaled[16] ? 11'h400 : 11'h3ff;
+    assign detail = overflow ? saturated : scaled[10:0];
 
     sr_clock_gate u_s15_clock_gate (
       .clk         (clk_pipe),

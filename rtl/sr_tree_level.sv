@@ -20,20 +20,22 @@ module sr_tree_level #(
 
   localparam int STAGE = 3 + LEVEL;
 
-  // Add s[a], ~s[b] and ~threshold in carry-save form and take the sign of
-  // s[a] - s[b] - threshold - 1, which is not negative exactly when s[a] - s[b] > threshold
+  // Add s[a], ~s[b] and ~threshold in carry-save form. The sum is
+  // s[a] - s[b] - threshold - 1, which is not negative exactly when the node goes right.
   function automatic logic goes_right(input logic [30:0] operands);
     logic [11:0] minuend;
     logic [11:0] subtrahend_n;
     logic [11:0] threshold_n;
+    logic [11:0] majority;
     logic [11:0] sum;
     logic [11:0] carry;
     logic [11:0] total;
     minuend = {2'b00, operands[9:0]};
     subtrahend_n = ~{2'b00, operands[19:10]};
     threshold_n = ~{operands[30], operands[30:20]};
+    majority = (minuend & subtrahend_n) | (minuend & threshold_n) | (subtrahend_n & threshold_n);
     sum = minuend ^ subtrahend_n ^ threshold_n;
-    carry = {(minuend[10:0] & subtrahend_n[10:0]) | (minuend[10:0] & threshold_n[10:0]) | (subtrahend_n[10:0] & threshold_n[10:0]), 1'b1};
+    carry = {majority[10:0], 1'b1};
     total = sum + carry;
     return ~total[11];
   endfunction

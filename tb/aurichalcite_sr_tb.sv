@@ -129,7 +129,7 @@ module aurichalcite_sr_tb;
     $finish;
   endfunction
 
-  // Errors are posted and reported by one process, which keeps every call site small
+  // Every call is inlined by the simulator, so errors are only posted here and reported by one process
   string error_text[$];
   int error_posted = 0;
 
@@ -191,6 +191,13 @@ module aurichalcite_sr_tb;
   longint pclk_edge = 0;
   realtime pclk_edge_time = 0;
 
+  // Edges of the clock that times APB transfers, which is clk in test mode
+  bit apb_on_clk = 0;
+  real apb_drive_ns = APB_DRIVE_NS;
+  logic apb_clock = 1'b0;
+  longint apb_edge = 0;
+  realtime apb_edge_time = 0;
+
   initial begin
     clk = 1'b0;
     wait (clocks_on);
@@ -198,20 +205,24 @@ module aurichalcite_sr_tb;
     forever begin
       #((clk_period_ps - clk_high_ps - CLK_LEAD_PS) / 1000.0);
       sample_video();
+      if (apb_on_clk) sample_apb();
       #(CLK_LEAD_PS / 1000.0);
       clk = 1'b1;
       clk_edge++;
       clk_edge_time = $realtime;
       note_clk_edge();
+      if (apb_on_clk) note_apb_edge();
       #(clk_high_ps / 1000.0);
       clk = 1'b0;
+      apb_clock = 1'b0;
       drive_video();
     end
   end
 
+  // Hold pclk still in test mode
   initial begin
     pclk = 1'b0;
-    wait (clocks_on);
+    wait (clocks_on && !apb_on_clk);
     #(pclk_phase_ps / 1000.0);
     forever begin
       #((PCLK_PS / 2 - PCLK_LEAD_PS) / 1000.0);
@@ -221,8 +232,10 @@ module aurichalcite_sr_tb;
       pclk_edge++;
       pclk_edge_time = $realtime;
       note_pclk_edge();
+      note_apb_edge();
       #((PCLK_PS / 2) / 1000.0);
       pclk = 1'b0;
+      apb_clock = 1'b0;
     end
   end
 
@@ -272,7 +285,6 @@ module aurichalcite_sr_tb;
   endfunction
 
   function automatic void note_pclk_edge();
-    presetn_at_last_edge = presetn;
     if (rst_n && pclk_counting && $realtime > e3_time) begin
       pedges_after_e3++;
       if (pedges_after_e3 == 3) begin
@@ -283,7 +295,14 @@ module aurichalcite_sr_tb;
     end
   endfunction
 
-  // Moves a reset edge clear of every clock edge so that its order is defined
+  function automatic void note_apb_edge();
+    presetn_at_last_edge = presetn;
+    apb_edge++;
+    apb_edge_time = $realtime;
+    apb_clock = 1'b1;
+  endfunction
+
+  // Move a reset edge clear of every clock edge, so that its order against them is defined
   function automatic realtime clear_of_edges(input realtime t);
     realtime p = clk_period_ps / 1000.0;
     realtime q = PCLK_PS / 1000.0;
@@ -369,7 +388,6 @@ module aurichalcite_sr_tb;
   realtime run_start = 0.0;
   longint best_run = 0;
   realtime best_run_ns = 0.0;
-  realtime first_block_time = -1.0;
   realtime last_block_time = 0.0;
 
   function automatic int new_frame();
@@ -458,7 +476,6 @@ module aurichalcite_sr_tb;
     if (dout_valid) begin
       if (run_length == 0) run_start = clk_edge_time;
       run_length++;
-      if (first_block_time < 0.0) first_block_time = clk_edge_time;
       last_block_time = clk_edge_time;
       if (sb_queue.size() == 0) error($sformatf("unexpected block loaded at edge %0d", clk_edge));
       else begin
@@ -478,7 +495,7 @@ module aurichalcite_sr_tb;
     end
   endfunction
 
-  // ENABLE cleared by a transfer: patches of frames in progress may stop being processed
+  // Track ENABLE cleared by a transfer, after which patches of frames in progress may be unprocessed
   function automatic void cut_begin(input longint start_edge);
     for (int f = 0; f < frame_count; f++) begin
       if (frame_mode[f] == MODE_EXACT && frame_cut_start[f] == NEVER && frame_seen[f] < frame_expected[f]) begin
@@ -511,7 +528,7 @@ module aurichalcite_sr_tb;
     if (!presetn && !presetn_at_last_edge) begin
       if (pready || pslverr || prdata != '0) error("pready, pslverr or prdata not 0 while presetn is low");
     end else begin
-      if (pready && !(psel && penable)) error($sformatf("pready high outside an access phase before pclk edge %0d", pclk_edge + 1));
+      if (pready && !(psel && penable)) error($sformatf("pready high outside an access phase before APB edge %0d", apb_edge + 1));
       if (pslverr && !pready) error("pslverr without pready");
     end
   endfunction
@@ -630,6 +647,7 @@ module aurichalcite_sr_tb;
   longint xfer_setup_pedge = 0;
   realtime xfer_setup_time = 0.0;
   longint xfer_done_pedge = 0;
+  int xfer_wait_states = 0;
   longint xfer_done_cedge = 0;
   realtime xfer_done_time = 0.0;
   longint apb_count = 0;
@@ -659,7 +677,7 @@ module aurichalcite_sr_tb;
     if (r.write && r.expect_mode == 2'(EXPECT_SERVED) && !rsp_err) note_write(r.addr, r.wdata, r.strb);
   endfunction
 
-  // One server process runs every transfer, so that its code exists once
+  // Run every transfer in one server process, which keeps its code out of the inlined call sites
   initial begin
     apb_request_t r;
     int waited;
@@ -674,13 +692,13 @@ module aurichalcite_sr_tb;
 
       // reach the drive point before the setup edge
       if (r.setup_at >= 0) begin
-        while (pclk_edge < r.setup_at - 1) @(posedge pclk);
-        if (pclk_edge != r.setup_at - 1 || $realtime > pclk_edge_time + APB_DRIVE_NS)
-          fatal($sformatf("bench too late for a setup phase at pclk edge %0d", r.setup_at));
-        else #(pclk_edge_time + APB_DRIVE_NS - $realtime);
+        while (apb_edge < r.setup_at - 1) @(posedge apb_clock);
+        if (apb_edge != r.setup_at - 1 || $realtime > apb_edge_time + apb_drive_ns)
+          fatal($sformatf("bench too late for a setup phase at APB edge %0d", r.setup_at));
+        else #(apb_edge_time + apb_drive_ns - $realtime);
       end else if ($realtime != apb_drive_time) begin
-        if ($realtime > pclk_edge_time + APB_DRIVE_NS) @(posedge pclk);
-        #(pclk_edge_time + APB_DRIVE_NS - $realtime);
+        if ($realtime > apb_edge_time + apb_drive_ns) @(posedge apb_clock);
+        #(apb_edge_time + apb_drive_ns - $realtime);
       end
 
       // setup phase
@@ -691,18 +709,18 @@ module aurichalcite_sr_tb;
       pwdata = r.write ? r.wdata : $urandom();
       pstrb = r.write ? r.strb : 4'h0;
       pprot = 3'($urandom());
-      @(posedge pclk);
-      xfer_setup_pedge = pclk_edge;
+      @(posedge apb_clock);
+      xfer_setup_pedge = apb_edge;
       xfer_setup_time = $realtime;
       xfer_setup_seen = 1;
       clears_enable = r.write && r.addr[15:2] == CTRL_ADDR[15:2] && r.strb[0] && !r.wdata[0];
       if (clears_enable) cut_begin(clk_edge);
 
       // access phase
-      #(APB_DRIVE_NS);
+      #(apb_drive_ns);
       penable = 1'b1;
       forever begin
-        @(posedge pclk);
+        @(posedge apb_clock);
         if (s_pready) break;
         if (r.abortable && !presetn) begin
           rsp_dropped = 1;
@@ -714,7 +732,8 @@ module aurichalcite_sr_tb;
           break;
         end
       end
-      xfer_done_pedge = pclk_edge;
+      xfer_wait_states = waited;
+      xfer_done_pedge = apb_edge;
       xfer_done_cedge = clk_edge;
       xfer_done_time = $realtime;
       if (!rsp_dropped) begin
@@ -727,7 +746,7 @@ module aurichalcite_sr_tb;
       judge_response(r);
       apb_count++;
 
-      #(APB_DRIVE_NS);
+      #(apb_drive_ns);
       apb_idle_bus();
       apb_drive_time = $realtime;
       response_count++;
@@ -901,7 +920,7 @@ module aurichalcite_sr_tb;
     apb_write(addr, value, 4'hF);
   endtask
 
-  // Slots of well-formed frames, derived from the stimulus by the rules of the specification
+  // Derive the slots of well-formed frames from the stimulus
   function automatic void derive_push(input longint slot, input longint last_real, input int column, input int row,
                                       input int kind, input bit sof, input bit eol, input int frame);
     block_t b;
@@ -1009,7 +1028,7 @@ module aurichalcite_sr_tb;
     return n;
   endfunction
 
-  // Places a generated frame; returns the edge after its last sample
+  // Place a generated frame and return the edge after its last sample
   task automatic place_generated(input longint start, input int width, input int height, input int gap_percent,
                                  input int hblank, output int id, output longint stop);
     if (start <= clk_edge + 2) fatal("generated frame placed in the past");
@@ -1022,7 +1041,7 @@ module aurichalcite_sr_tb;
     push_derived(1);
   endtask
 
-  // Places the loaded case at base, optionally cut short after count stream cycles
+  // Place the loaded case at base, cut short after count stream cycles if count is set
   task automatic place_case(input longint base, input longint count, input bit use_derive,
                             output int first_frame, output int frames);
     longint n_stream = case_info[0];
@@ -1191,7 +1210,7 @@ module aurichalcite_sr_tb;
     endcase
   endtask
 
-  // Runs the register schedule of placed frames plus the actions added by the test
+  // Run the register schedule of the placed frames and the actions added by the test
   task automatic run_schedule(input int first_frame, input int frames, input bit late_disable, input bit status_each,
                               input bit final_status);
     int en = int'(shadow_ctrl[0]);
@@ -1263,10 +1282,9 @@ module aurichalcite_sr_tb;
     run_schedule(first_frame, frames, 0, status_each, 1);
   endtask
 
-  // Bring-up with both resets asserted and both clocks running
-  task automatic bring_up();
+  // Start the clocks with both resets asserted
+  task automatic start_bench();
     real period_ns = 0.941;
-    logic [31:0] id;
     for (int i = 0; i < MAX_EDGES; i++) stim[i] = '0;
     for (int i = 0; i < 256; i++) begin
       shadow_node[i] = '0;
@@ -1280,7 +1298,12 @@ module aurichalcite_sr_tb;
     if (clk_period_ps < 200) fatal("clk period below 200 ps");
     clk_high_ps = clk_period_ps / 2;
     void'($value$plusargs("cases=%s", case_root));
-    note($sformatf("clk %0d ps, pclk %0d ps", clk_period_ps, PCLK_PS));
+    if (apb_on_clk) begin
+      apb_drive_ns = clk_high_ps / 2000.0;
+      note($sformatf("clk %0d ps, pclk still, APB transfers timed by clk", clk_period_ps));
+    end else begin
+      note($sformatf("clk %0d ps, pclk %0d ps", clk_period_ps, PCLK_PS));
+    end
 
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1295,14 +1318,27 @@ module aurichalcite_sr_tb;
     pwdata = '0;
     pstrb = '0;
     pprot = '0;
-    test_mode = 1'b0;
+    test_mode = apb_on_clk;
     scan_en = 1'b0;
     scan_in = '0;
-    clocks_on = 1;
-
-    // hold both resets for several cycles of each clock
     core_fall_time = 0.0;
     t3_known = 0;
+    clocks_on = 1;
+  endtask
+
+  function automatic void check_id(input logic [31:0] id);
+    trees = int'(id[3:0]);
+    if (id[31:16] != 16'h5352 || id[15:8] != 8'h01 || id[7:4] != 4'h0 || trees < 2 || trees > 4)
+      fatal($sformatf("ID %08h does not match the specification", id));
+    note($sformatf("ID %08h, NUM_TREES %0d", id, trees));
+  endfunction
+
+  // Bring-up with both resets asserted and both clocks running
+  task automatic bring_up();
+    logic [31:0] id;
+    start_bench();
+
+    // hold both resets for several cycles of each clock
     #40.0;
     presetn = 1'b1;
     #3.3;
@@ -1312,10 +1348,7 @@ module aurichalcite_sr_tb;
     video_check_on = 1;
 
     read_after_core_reset(ID_ADDR, id);
-    trees = int'(id[3:0]);
-    if (id[31:16] != 16'h5352 || id[15:8] != 8'h01 || id[7:4] != 4'h0 || trees < 2 || trees > 4)
-      fatal($sformatf("ID %08h does not match the specification", id));
-    note($sformatf("ID %08h, NUM_TREES %0d", id, trees));
+    check_id(id);
     apb_check(CTRL_ADDR, 32'h0, '1);
     apb_check(STATUS_ADDR, 32'h0, '1);
     apb_check(LINES_ADDR, LINES_RESET, '1);
@@ -1366,7 +1399,7 @@ module aurichalcite_sr_tb;
     $display("FIGURE out_gpixel_per_s %0.4f", rate);
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("FIGURE trailing_latency_cycles %0d", max_trailing_latency);
-    $display("FIGURE power_start_ns %0.3f", first_block_time);
+    $display("FIGURE power_start_ns %0.3f", clk_edge_time - (clk_edge - frame_sof[first_frame]) * clk_period_ps / 1000.0);
     $display("FIGURE power_end_ns %0.3f", last_block_time);
   endtask
 
@@ -1419,7 +1452,7 @@ module aurichalcite_sr_tb;
     apb_check(STATUS_ADDR, ERR_FRAME_BIT, STATUS_MASK);
     apb_write(STATUS_ADDR, ERR_FRAME_BIT, 4'hF);
 
-    // first cycle after the window holds a stray sample, the next a vin_sof
+    // first cycle after the window, followed by a vin_sof
     place_generated(clk_edge + 100, 16, 2, 0, 0, id, stop);
     last = stop - 1;
     stim[last + 16 + 9] = {1'b1, 1'b0, 1'b0, 10'd7};
@@ -1567,7 +1600,7 @@ module aurichalcite_sr_tb;
     noise_on = 1;
     load_case("workload");
 
-    // load and read back every entry while an unprocessed stream runs with continuous valid
+    // Load and read back every entry while an unprocessed stream runs with continuous valid
     set_registers(4, 0);
     generator_stop = 0;
     fork
@@ -1590,7 +1623,7 @@ module aurichalcite_sr_tb;
 
     test_pslverr_cases();
 
-    // processed frames against the model, with table accesses while BUSY
+    // Check processed frames against the model, with table accesses while BUSY
     place_case(clk_edge + 400, -1, 1, first_frame, frames);
     add_action(frame_sof[first_frame] + 300, -1, ACT_BUSY_TABLES, first_frame, '0, '0, '0, 0, 0);
     add_action(frame_sof[first_frame + 1] + 300, -1, ACT_READ, first_frame + 1, STATUS_ADDR, BUSY_BIT, STATUS_MASK, 0, 0);
@@ -1620,7 +1653,7 @@ module aurichalcite_sr_tb;
     load_tables();
     set_registers(40, 0);
 
-    // ENABLE 1 then 0 across W + 8 blanking; the clearing write starts after the flush line
+    // Clear ENABLE in the minimum blanking, after the flush line of a processed frame
     note("frames processed, then not processed, across the minimum blanking");
     place_case(clk_edge + 400, -1, 1, first_frame, frames);
     frame_enable[first_frame + 1] = 0;
@@ -1628,7 +1661,7 @@ module aurichalcite_sr_tb;
     err_next_frame = first_frame;
     run_schedule(first_frame, frames, 1, 0, 1);
 
-    // ENABLE 0 then 1; set during the unprocessed frame, which stays unprocessed
+    // Set ENABLE during an unprocessed frame, which stays unprocessed
     note("frames not processed, then processed, across the minimum blanking");
     place_case(clk_edge + 400, -1, 1, first_frame, frames);
     frame_enable[first_frame] = 0;
@@ -1641,7 +1674,7 @@ module aurichalcite_sr_tb;
     err_next_frame = first_frame;
     run_schedule(first_frame, frames, 0, 0, 1);
 
-    // ENABLE cleared mid-frame and set again; the frame stays cut, the next one is processed
+    // Clear ENABLE mid-frame and set it again, which leaves the rest of the frame unprocessed
     note("ENABLE cleared and set again during a processed frame");
     place_case(clk_edge + 400, -1, 1, first_frame, frames);
     sof = frame_sof[first_frame];
@@ -1655,7 +1688,7 @@ module aurichalcite_sr_tb;
     run_schedule(first_frame, frames, 0, 0, 1);
     if (frame_cut_end[first_frame] == NEVER) error("mid-frame ENABLE write did not cut the frame");
 
-    // a processed frame whose source stops mid-frame keeps BUSY until ENABLE is cleared
+    // Stop the source in a processed frame, which keeps BUSY until ENABLE is cleared
     note("source stops in a processed frame");
     sof = case_frames[0][63:32];
     place_case(clk_edge + 400, sof + 64 * 21 + 37, 1, first_frame, frames);
@@ -1675,7 +1708,7 @@ module aurichalcite_sr_tb;
     check_shadow(leaf);
     apb_check(STATUS_ADDR, 32'h0, STATUS_MASK);
 
-    // the stopped frame is still open, so the next vin_sof is a framing error
+    // Send a vin_sof, which is a framing error because the stopped frame is still open
     stop = clk_edge + 20;
     stim[stop] = {1'b1, 1'b1, 1'b0, 10'd512};
     wait_edge(stop + 40);
@@ -1691,19 +1724,24 @@ module aurichalcite_sr_tb;
   // Core reset helpers
   realtime pulse_offset = 0.0;
   realtime pulse_width = 0.0;
+  realtime pulse_at = -1.0;
   bit pulse_request = 0;
   bit pulse_done = 0;
 
-  // Pulses rst_n a set time after the next setup edge
+  // Pulse rst_n at a set time, or a set time after the next setup edge
   initial begin
     forever begin
       wait (pulse_request);
       pulse_request = 0;
-      wait (xfer_setup_seen);
-      #(clear_of_edges($realtime + pulse_offset) - $realtime);
+      if (pulse_at < 0.0) begin
+        wait (xfer_setup_seen);
+        pulse_at = $realtime + pulse_offset;
+      end
+      #(clear_of_edges(pulse_at) - $realtime);
       rst_n = 1'b0;
       #(clear_of_edges($realtime + pulse_width) - $realtime);
       rst_n = 1'b1;
+      pulse_at = -1.0;
       pulse_done = 1;
     end
   end
@@ -1714,25 +1752,41 @@ module aurichalcite_sr_tb;
     if (core_fall_time >= xfer_done_time - period) return EITHER;
     if (core_fall_time >= xfer_setup_time) return MUST_REFUSE;
     if (!t3_known) return MUST_REFUSE;
+
+    // a pulse shorter than one clk cycle may be served one pclk edge early, any pulse one edge late
+    if (xfer_setup_pedge == t3_pedge - 1 && core_rise_time - core_fall_time < clk_period_ps / 1000.0) return EITHER;
     if (xfer_setup_pedge < t3_pedge) return MUST_REFUSE;
-    if (xfer_setup_pedge == t3_pedge) return EITHER;
+    if (xfer_setup_pedge <= t3_pedge + 1) return EITHER;
     return MUST_SERVE;
   endfunction
 
   int class_count [3] = '{0, 0, 0};
   int refused_count = 0;
   int either_served = 0;
+  int early_served = 0;
+  int late_refused = 0;
+  int refused_down_count = 0;
 
   function automatic void judge_core(input logic err, input string what);
     int c = core_class();
     class_count[c]++;
     if (err) refused_count++;
     if (c == EITHER && !err) either_served++;
+    if (c == EITHER && t3_known && xfer_setup_pedge == t3_pedge - 1 && !err) early_served++;
+    if (c == EITHER && t3_known && xfer_setup_pedge == t3_pedge + 1 && err) late_refused++;
     if (c == MUST_SERVE && err)
       error($sformatf("%s refused: setup at pclk edge %0d, third pclk edge after E3 is %0d", what, xfer_setup_pedge, t3_pedge));
     if (c == MUST_REFUSE && !err)
       error($sformatf("%s served during or too soon after a core reset: setup at pclk edge %0d, T3 %0s",
                       what, xfer_setup_pedge, t3_known ? $sformatf("%0d", t3_pedge) : "not reached"));
+
+    // A transfer that starts while the core is down is refused in its first access cycle
+    if (err && core_fall_time >= 0.0 && core_fall_time < xfer_setup_time && (!t3_known || xfer_setup_pedge <= t3_pedge + 1)) begin
+      refused_down_count++;
+      if (xfer_wait_states != 0)
+        error($sformatf("%s: pslverr after %0d wait states with the core down at setup edge %0d, expected none",
+                        what, xfer_wait_states, xfer_setup_pedge));
+    end
   endfunction
 
   // Back-to-back reads from the first cycle after release until one is served
@@ -1758,7 +1812,7 @@ module aurichalcite_sr_tb;
     apb_check(STATUS_ADDR, 32'h0, '1);
   endtask
 
-  // Asserts rst_n just after the output sample before edge n, holds it for cycles edges
+  // Assert rst_n just after the output sample before edge n and hold it for the given edges
   task automatic core_reset_before_edge(input longint n, input int cycles);
     wait_edge(n - 1);
     #((clk_period_ps - CLK_LEAD_PS / 2) / 1000.0);
@@ -1773,7 +1827,7 @@ module aurichalcite_sr_tb;
   int written_count = 0;
 
   // One R2 case: a node write, leaf read or leaf write interrupted by a core reset
-  task automatic interrupted_access(input int iteration, input int kind, input int width);
+  task automatic interrupted_access(input int iteration, input int kind, input real width);
     int t = $urandom_range(trees - 1, 0);
     int n = $urandom_range(62, 0);
     int l = $urandom_range(63, 0);
@@ -1804,9 +1858,9 @@ module aurichalcite_sr_tb;
       apb_write(addr_y, $urandom(), 4'hF);
     end
     old_x = shadow_value(addr_x);
-    if (kind == 0) what = $sformatf("node write %04h (reset %0d cycles)", addr_x, width);
-    else if (kind == 1) what = $sformatf("leaf read %04h (reset %0d cycles)", addr_x, width);
-    else what = $sformatf("leaf write %04h (reset %0d cycles)", addr_x, width);
+    if (kind == 0) what = $sformatf("node write %04h (reset %0.2f cycles)", addr_x, width);
+    else if (kind == 1) what = $sformatf("leaf read %04h (reset %0.2f cycles)", addr_x, width);
+    else what = $sformatf("leaf write %04h (reset %0.2f cycles)", addr_x, width);
 
     // the interrupted transfer, back to back after the neighbour write
     pulse_offset = 0.2 + ((iteration * 2731) % 24000) / 1000.0;
@@ -1853,6 +1907,50 @@ module aurichalcite_sr_tb;
     end
   endtask
 
+  int short_pulses = 0;
+  int short_pulses_over = 0;
+
+  // One R2 case: a core reset shorter than one pclk cycle with the bus idle, then reads from the pclk edges after it
+  task automatic short_pulse_access(input int iteration);
+    longint first_edge = pclk_edge + 3;
+    realtime first_time = pclk_edge_time + 3 * PCLK_PS / 1000.0;
+    int delay = iteration % 3;
+    realtime lead = 0.35 + 0.6 * (iteration % 8);
+    realtime widths [4] = '{0.14, 0.45, 0.88, 3.1};
+    logic [15:0] addr;
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    int tries = 0;
+    bit settled = 0;
+    string what;
+
+    if (iteration % 2 == 0) addr = node_addr(iteration % trees, (iteration * 7) % 63);
+    else addr = leaf_addr(iteration % trees, (iteration * 5) % 64, iteration % 8);
+    pulse_width = widths[(iteration / 8) % 4];
+    pulse_at = first_time - lead;
+    what = $sformatf("read of %04h from pclk edge %0d after a %0.2f ns reset", addr, delay + 1, pulse_width);
+    pulse_done = 0;
+    pulse_request = 1;
+
+    // reads back to back from the chosen edge until one is served after the reset
+    apb(0, addr, '0, 4'h0, first_edge + delay, 0, rdata, err, dropped);
+    short_pulses++;
+    if (core_fall_time > first_time) note($sformatf("reset meant for the cycle before pclk edge %0d fell after it", first_edge));
+    else if (core_rise_time > core_fall_time && core_rise_time < first_time) short_pulses_over++;
+    while (!finished) begin
+      judge_core(err, what);
+      if (!err && rdata != shadow_value(addr)) error($sformatf("%s gave %08h, expected %08h", what, rdata, shadow_value(addr)));
+      settled = !err && pulse_done && rst_n && t3_known && xfer_setup_pedge > t3_pedge;
+      tries++;
+      if (settled || tries >= 64) break;
+      apb(0, addr, '0, 4'h0, -1, 0, rdata, err, dropped);
+      what = $sformatf("read back of %04h after a %0.2f ns reset", addr, pulse_width);
+    end
+    if (!settled) error($sformatf("no access served after %s", what));
+    wait (pulse_done);
+  endtask
+
   task automatic test_reset_core();
     int first_frame;
     int frames;
@@ -1866,7 +1964,7 @@ module aurichalcite_sr_tb;
     load_case("workload");
     load_tables();
 
-    // reset in mid-traffic of a processed frame
+    // Reset the core in the middle of a processed frame
     note("core reset in the middle of a processed frame");
     set_registers(40, 1);
     sof = case_frames[1][63:32];
@@ -1880,7 +1978,7 @@ module aurichalcite_sr_tb;
     note("tables kept through the core reset");
     replay(400, 1, 0);
 
-    // reset in horizontal blanking, samples of the old frame ignored afterwards
+    // Reset the core in horizontal blanking, after which the old frame is ignored
     note("core reset in horizontal blanking");
     set_registers(8, 0);
     place_generated(clk_edge + 100, 24, 8, 0, 40, id, stop);
@@ -1892,7 +1990,7 @@ module aurichalcite_sr_tb;
     if (frame_seen[id] != 3 * 24) error($sformatf("%0d blocks before the reset in blanking, expected 72", frame_seen[id]));
     apb_check(STATUS_ADDR, 32'h0, '1);
 
-    // first sample at E3; samples at E1 and E2 are not taken
+    // Start a frame at E3 after samples with vin_sof at E1 and E2, which are not taken
     note("vin_sof at E1, E2 and E3 after a core reset, FRAME_LINES at its reset value");
     release_edge = clk_edge + 40;
     stim[release_edge + 1] = {1'b1, 1'b1, 1'b0, 10'd100};
@@ -1919,15 +2017,25 @@ module aurichalcite_sr_tb;
     apb_check(STATUS_ADDR, 32'h0, '1);
     note($sformatf("frames after reset: %0d and %0d blocks", frame_seen[id], frame_seen[first_frame]));
 
-    // R2: reset width 1 to 30 cycles at sliding phase during pending table accesses
+    // Sweep the reset width from 1 to 30 cycles and its phase during pending table accesses
     note("core reset during pending node writes, leaf reads and leaf writes");
     for (int i = 0; i < 90 && !finished; i++) begin
-      interrupted_access(i, i % 3, 1 + i / 3);
+      interrupted_access(i, i % 3, 1.0 + i / 3);
       if (i % 15 == 14) note($sformatf("%0d interrupted accesses done", i + 1));
     end
-    note($sformatf("%0d of 90 accesses interrupted, %0d interrupted writes took effect", interrupted_count, written_count));
+
+    // Pulses shorter than one clk cycle
+    for (int i = 90; i < 102 && !finished; i++) interrupted_access(i, i % 3, 0.15 + 0.07 * (i - 90));
+
+    // Pulses shorter than one pclk cycle with the bus idle, at several phases
+    note("short core resets with the bus idle, then transfers from the next pclk edges");
+    for (int i = 0; i < 96 && !finished; i++) short_pulse_access(i);
+    note($sformatf("%0d short core resets, %0d of them over before the next pclk edge", short_pulses, short_pulses_over));
+    note($sformatf("%0d transfers set up while the core was down, each refused without a wait state", refused_down_count));
+    note($sformatf("%0d of 102 accesses interrupted, %0d interrupted writes took effect", interrupted_count, written_count));
     note($sformatf("transfers near a reset: %0d to be served, %0d to be refused, %0d free (%0d of them served), %0d refused in all",
                    class_count[MUST_SERVE], class_count[MUST_REFUSE], class_count[EITHER], either_served, refused_count));
+    note($sformatf("%0d served one pclk edge before T3, %0d refused one edge after it", early_served, late_refused));
     check_all_nodes();
     apb_check(CTRL_ADDR, 32'h0, '1);
     apb_check(LINES_ADDR, LINES_RESET, '1);
@@ -2018,7 +2126,7 @@ module aurichalcite_sr_tb;
     load_tables();
     apb_read(ID_ADDR, id);
 
-    // table writes dropped by an APB reset while idle
+    // Drop table writes with an APB reset while idle
     note("APB reset during table writes");
     for (int i = 0; i < 16 && !finished; i++) begin
       t = $urandom_range(trees - 1, 0);
@@ -2045,7 +2153,7 @@ module aurichalcite_sr_tb;
     end
     spot_check(8);
 
-    // APB resets during processed video, which must continue unaffected
+    // Reset the APB side during processed video, which must continue unaffected
     note("APB resets during processed frames");
     set_registers(40, 1);
     place_case(clk_edge + 400, -1, 1, first_frame, frames);
@@ -2085,7 +2193,99 @@ module aurichalcite_sr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Each test runs in its own process, which keeps the generated code of each one apart
+  // test_mode: APB side on clk and reset synchronizers bypassed, with scan_en low
+
+  // Release presetn just after APB edge Q0 with a read of ID set up at Q0 or Q1
+  task automatic release_apb_with_read(input longint q0, input int setup_index);
+    side_write = 0;
+    side_addr = ID_ADDR;
+    side_data = '0;
+    side_setup_at = q0 + setup_index;
+    side_abortable = 0;
+    side_transfer();
+    while (apb_edge < q0) @(posedge apb_clock);
+    #0.3;
+    presetn = 1'b1;
+    wait (side_done);
+  endtask
+
+  task automatic test_bypass();
+    longint q0;
+    longint e0;
+    longint stop;
+    longint latency;
+    int frame;
+    logic [31:0] id;
+    logic [31:0] data;
+    logic err;
+    bit dropped;
+    wait_clk(8);
+    apb_monitor_on = 1;
+    video_check_on = 1;
+
+    // Release presetn first, so a read set up at Q0 is refused at Q1 while the core is in reset
+    note("presetn released with the core in reset");
+    q0 = apb_edge + 4;
+    release_apb_with_read(q0, 0);
+    if (!side_err) error("read set up before presetn rose was served while rst_n is low");
+    if (xfer_done_pedge != q0 + 2)
+      error($sformatf("refused read ended at clk edge %0d, expected %0d (taken at the first clk edge after presetn rose)",
+                      xfer_done_pedge, q0 + 2));
+    apb(0, CTRL_ADDR, '0, 4'h0, -1, 0, data, err, dropped);
+    if (!err) error("read of CTRL served while rst_n is low");
+    if (xfer_wait_states != 0) error($sformatf("read of CTRL while rst_n is low took %0d wait states, expected none", xfer_wait_states));
+
+    // Release rst_n just after E0, with a vin_sof in reset at E0 and a frame from E1
+    note("rst_n released with a frame from E1, FRAME_LINES at its reset value");
+    e0 = clk_edge + 20;
+    stim[e0] = {1'b1, 1'b1, 1'b0, 10'd300};
+    frame = new_frame();
+    frame_sof[frame] = e0 + 1;
+    frame_height[frame] = 2160;
+    stop = generate_frame(e0 + 1, 8, 2160, 0, 0);
+    wait_edge(e0);
+    #0.3;
+    rst_n = 1'b1;
+    if (derive_blocks(e0 + 1, stop, frame, 1) != 1) fatal("frame at E1 not found");
+    push_derived(1);
+
+    // Registers after the reset
+    wait_clk(16);
+    apb_read(ID_ADDR, id);
+    check_id(id);
+    latency = xfer_done_pedge - xfer_setup_pedge;
+    note($sformatf("a register read takes %0d clk edges from its setup edge", latency));
+    apb_check(CTRL_ADDR, 32'h0, '1);
+    apb_check(STATUS_ADDR, 32'h0, '1);
+    apb_check(LINES_ADDR, LINES_RESET, '1);
+
+    // APB resets during the frame, with reads set up at Q0 and Q1 and taken at Q1
+    note("presetn pulses with reads set up at Q0 and Q1");
+    for (int i = 0; i < 6 && !finished; i++) begin
+      wait_clk(3 + i);
+      #0.3;
+      presetn = 1'b0;
+      q0 = apb_edge + 3 + i % 3;
+      release_apb_with_read(q0, i % 2);
+      if (side_err) error($sformatf("read of ID set up at Q%0d after an APB reset refused", i % 2));
+      else if (side_rdata != id) error($sformatf("read of ID after an APB reset gave %08h", side_rdata));
+      if (xfer_done_pedge != q0 + 1 + latency)
+        error($sformatf("read set up at Q%0d ended at clk edge %0d, expected %0d (taken at Q1)",
+                        i % 2, xfer_done_pedge, q0 + 1 + latency));
+    end
+    wait_edge(sb_last_edge + 8);
+    if (frame_seen[frame] != 8 * 2160) error($sformatf("frame from E1 gave %0d blocks, expected 17280", frame_seen[frame]));
+    note($sformatf("frame from E1: %0d blocks", frame_seen[frame]));
+
+    // Model vectors with the APB side on clk
+    noise_on = 1;
+    load_case("extremes");
+    load_tables();
+    replay(40, 1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run each test in its own process, so that no generated function holds every test
   int test_id = 0;
   bit test_done = 0;
   event test_start;
@@ -2163,6 +2363,14 @@ module aurichalcite_sr_tb;
   end
 
   initial begin
+    @(test_start);
+    if (test_id == 10) begin
+      test_bypass();
+      test_done = 1;
+    end
+  end
+
+  initial begin
     string name;
     int id = 0;
     if (!$value$plusargs("test=%s", name)) name = "workload";
@@ -2177,11 +2385,14 @@ module aurichalcite_sr_tb;
       "enable": id = 7;
       "reset_core": id = 8;
       "reset_apb": id = 9;
+      "test_mode": id = 10;
       default: fatal($sformatf("unknown test %s", name));
     endcase
     watchdog_ns = 900000.0;
+    apb_on_clk = id == 10;
+    if (id == 10) start_bench();
+    else if (id != 0) bring_up();
     if (id != 0) begin
-      bring_up();
       test_id = id;
       -> test_start;
       wait (test_done);
