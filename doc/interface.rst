@@ -417,7 +417,8 @@ core then serves is one whose setup phase ends at the third rising edge of
 resolves late, or where the core must first see a request that was open at
 the reset go low. It moves one edge earlier where ``rst_n`` was low for less
 than one ``clk`` cycle, since the APB side then samples ``core_ready`` before
-the core has cleared it. Earlier transfers end with ``pslverr``. A transfer that a core reset
+the core has cleared it, or where a ``pclk`` edge falls on E3 itself and the
+synchronizer takes the change at once. Earlier transfers end with ``pslverr``. A transfer that a core reset
 interrupts may or may not have written its own address, and no other address
 changes.
 

@@ -1,7 +1,7 @@
 // Aurichalcite-SR top level
 
 module aurichalcite_sr #(
-  parameter int NUM_TREES = 3
+  parameter int NUM_TREES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,0 +1,52 @@
+# Stage setup
+
+set_thread_count $::env(FLOW_THREADS)
+
+proc stage_file {name} {
+  return $::env(FLOW_BUILD)/$name
+}
+
+# Read a stage database, and with timing, both corners and the functional constraints.
+proc load_stage {name {timing 1}} {
+  if {$timing} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    # The FF and SS views of a few RVT cells disagree on arcs that the flow never uses.
+    suppress_message STA 1111
+    define_corners ss ff
+    foreach lib $::env(LIBS_SS) {
+      read_liberty -corner ss $lib
+    }
+    foreach lib $::env(LIBS_FF) {
+      read_liberty -corner ff $lib
+    }
+  }
+  read_db [stage_file $name]
+  if {$timing} {
+    puts "Reading constraints $::env(SDC_FUNC)"
+    read_sdc $::env(SDC_FUNC)
+    puts "Constraints read"
+    # Leave scan_en free in the flow, so that its net is buffered and shift paths get hold repair.
+    # The sign-off modes hold it by case analysis.
+    unset_case_analysis [get_ports scan_en]
+    # Give scan_en paths four core periods, which the 10 ns shift clock more than covers.
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 3 -from [get_ports scan_en]
+    # Cap the fanout so that repair builds trees for the broadcast nets (scan_en, resets, stage
+    # enables) rather than chains of buffers along them.
+    set_max_fanout $::env(MAX_FANOUT) [current_design]
+    # Treat clock-gate enables that synthesis tied high as unknown. OpenSTA passes no rising edge
+    # through such a gate, which would leave the always-running registers untimed in the flow.
+    set ::tied_enables {}
+    foreach pin [get_pins -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"] {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver ne "" && [string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set_logic_dc $pin
+        lappend ::tied_enables $pin
+      }
+    }
+    suppress_message STA 1521
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  }
+}

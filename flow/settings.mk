@@ -1,0 +1,78 @@
+# Flow settings
+
+# Design and kit
+export DESIGN ?= aurichalcite_sr
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_THREADS ?= 8
+export CLOCK_PERIOD_PS ?= 941
+
+# Standard-cell libraries
+lib_dir := $(PLATFORM_DIR)/lib/NLDM
+vt_libs = $(lib_dir)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(lib_dir)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(lib_dir)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(lib_dir)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(lib_dir)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+macro_names := fakeram7_2048x39 fakeram7_64x256
+macro_libs := $(foreach name,$(macro_names),$(lib_dir)/$(name).lib)
+
+# Load RVT for the port driver of the limits and the RVT clock gate of the RTL.
+flow_vts := LVT SLVT RVT
+export LIBS_SS := $(foreach vt,$(flow_vts),$(call vt_libs,$(vt),SS)) $(macro_libs)
+export LIBS_FF := $(foreach vt,$(flow_vts),$(call vt_libs,$(vt),FF)) $(macro_libs)
+
+# Physical views
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(foreach name,$(macro_names),$(PLATFORM_DIR)/lef/$(name).lef)
+export SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+
+# Cells kept out of mapping and repair
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* *_ASAP7_75t_R
+
+# Constraints
+export SDC_FUNC := flow/constraints/func.sdc
+export SDC_SHIFT := flow/constraints/shift.sdc
+
+# Synthesis
+# ABC maps with LVT and SLVT only, and flops come from the LVT library.
+export SYNTH_ABC_LIBS := $(call vt_libs,LVT,SS) $(call vt_libs,SLVT,SS)
+export SYNTH_DFF_LIB := $(lib_dir)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export SYNTH_LATCH_MAP := $(PLATFORM_DIR)/yoSys/cells_latch_L.v
+export SYNTH_ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+export SYNTH_TIE_HIGH := TIEHIx1_ASAP7_75t_L H
+export SYNTH_TIE_LOW := TIELOx1_ASAP7_75t_L L
+export SYNTH_BUFFER := BUFx2_ASAP7_75t_L A Y
+# Registers that stay distinct per tree, as Yosys selections inside each module.
+export SYNTH_KEEP_REGISTERS ?= sr_tree* sr_sample_delay*
+# Tree count passed to the top; empty keeps the default of the RTL.
+export NUM_TREES ?=
+
+# Floorplan
+export CORE_UTILIZATION ?= 0.53
+export CORE_ASPECT ?= 1.3
+export CORE_MARGIN_UM ?= 2.16
+export WEST_CHANNEL_UM ?= 17.28
+export MACRO_HALO_UM ?= 2.16
+export LEAF_STORE_X_FRACTION ?= 0.62
+export PIN_PITCH_UM ?= 0.864
+
+# Power grid
+export PDN_M5_PITCH_UM ?= 5.4
+export PDN_M6_PITCH_UM ?= 5.4
+export PDN_M7_PITCH_UM ?= 10.24
+export PDN_M7_WIDTH_UM ?= 0.544
+export PDN_MESH_PITCH_UM ?= 20.48
+export PDN_MESH_WIDTH_UM ?= 1.6
+
+# Placement
+export SIGNAL_LAYERS ?= M2-M7
+export CLOCK_LAYERS ?= M4-M7
+export PLACE_DENSITY ?= 0.62
+export MAX_FANOUT ?= 24
+export SCAN_CELL ?= SDFHx1_ASAP7_75t_L
+export CLONE_FANOUT ?= 48
+export CLONE_CLUSTER_LOADS ?= 32
+export SETUP_MARGIN_PS ?= 0
+export HOLD_MARGIN_PS ?= 10

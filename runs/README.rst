@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at SS (0.63 V, 100 C) for setup and at FF for hold,
+with 5% derates, 28 ps setup and 8 ps hold uncertainty, and ideal clocks
+until the clock tree is built. Overflow and DRC counts need global and
+detailed routing, which no run has reached yet. Area is standard cells
+without taps, plus macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 9 8 10 9 8 18
+
+   * - Run
+     - Stage reached
+     - Trees
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `trial_n3 <trial_sizing.rst>`_
+     - placement
+     - 3
+     - +0.7
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 9,069 + 11,442
+   * - `trial_n2 <trial_placement.rst>`_
+     - placement
+     - 2
+     - +9.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 6,762 + 9,886
+   * - `mutants_first <mutants_first.rst>`_
+     - RTL mutants
+     - 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - failed, then 28 of 30 and 18 of 20
+
+The hold figure is the worst FF-corner hold slack after repair with a 10 ps
+margin. Both trial runs were made with the flow of the commit that adds this
+table.
