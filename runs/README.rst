@@ -50,5 +50,5 @@ without taps, plus macros.
      - failed, then 28 of 30 and 18 of 20
 
 The hold figure is the worst FF-corner hold slack after repair with a 10 ps
-margin. Both trial runs were made with the flow of the commit that adds this
-table.
+margin. Both trial runs were made with the flow and RTL of commit
+``5294f8c``, the three-tree run with ``NUM_TREES = 3`` passed to synthesis.
