@@ -214,7 +214,8 @@ module aurichalcite_sr_tb;
       if (apb_on_clk) note_apb_edge();
       #(clk_high_ps / 1000.0);
       clk = 1'b0;
-      apb_clock = 1'b0;
+      // Only the process that raises apb_clock may lower it, or a clk fall on a pclk rise swallows that APB edge
+      if (apb_on_clk) apb_clock = 1'b0;
       drive_video();
     end
   end
@@ -250,6 +251,8 @@ module aurichalcite_sr_tb;
   int pedges_after_e3 = 0;
   longint t3_pedge = 0;
   bit t3_known = 1;
+  bit e3_coincident = 0;
+  realtime last_pclk_time = -1.0;
   bit presetn_at_last_edge = 0;
 
   always @(negedge rst_n) begin
@@ -277,6 +280,7 @@ module aurichalcite_sr_tb;
       core_edges_after_rise++;
       if (core_edges_after_rise == 3) begin
         e3_time = $realtime;
+        e3_coincident = (last_pclk_time == $realtime);
         core_counting = 0;
         pclk_counting = 1;
         pedges_after_e3 = 0;
@@ -285,6 +289,8 @@ module aurichalcite_sr_tb;
   endfunction
 
   function automatic void note_pclk_edge();
+    last_pclk_time = $realtime;
+    if (rst_n && pclk_counting && $realtime == e3_time) e3_coincident = 1;
     if (rst_n && pclk_counting && $realtime > e3_time) begin
       pedges_after_e3++;
       if (pedges_after_e3 == 3) begin
@@ -681,6 +687,7 @@ module aurichalcite_sr_tb;
   initial begin
     apb_request_t r;
     int waited;
+    longint last_edge;
     bit clears_enable;
     forever begin
       while (request_count == response_count) @(apb_request_event);
@@ -709,7 +716,9 @@ module aurichalcite_sr_tb;
       pwdata = r.write ? r.wdata : $urandom();
       pstrb = r.write ? r.strb : 4'h0;
       pprot = 3'($urandom());
+      last_edge = apb_edge;
       @(posedge apb_clock);
+      if (apb_edge != last_edge + 1) fatal($sformatf("bench skipped APB edge %0d in a setup phase", last_edge + 1));
       xfer_setup_pedge = apb_edge;
       xfer_setup_time = $realtime;
       xfer_setup_seen = 1;
@@ -720,7 +729,9 @@ module aurichalcite_sr_tb;
       #(apb_drive_ns);
       penable = 1'b1;
       forever begin
+        last_edge = apb_edge;
         @(posedge apb_clock);
+        if (apb_edge != last_edge + 1) fatal($sformatf("bench skipped APB edge %0d in an access phase", last_edge + 1));
         if (s_pready) break;
         if (r.abortable && !presetn) begin
           rsp_dropped = 1;
@@ -1755,6 +1766,8 @@ module aurichalcite_sr_tb;
 
     // a pulse shorter than one clk cycle may be served one pclk edge early, any pulse one edge late
     if (xfer_setup_pedge == t3_pedge - 1 && core_rise_time - core_fall_time < clk_period_ps / 1000.0) return EITHER;
+    // a pclk edge on E3 itself may already take core_ready, as a synchronizer may resolve either way
+    if (xfer_setup_pedge == t3_pedge - 1 && e3_coincident) return EITHER;
     if (xfer_setup_pedge < t3_pedge) return MUST_REFUSE;
     if (xfer_setup_pedge <= t3_pedge + 1) return EITHER;
     return MUST_SERVE;
