@@ -33,7 +33,10 @@ multiplexers.
    * - After the merge fix
      - 27 of 30
      - 17 of 20
-   * - After the test-mode and zero-wait tests
+   * - After the test-mode and zero-wait tests (three trees)
+     - 28 of 30
+     - 18 of 20
+   * - With two trees, after the bench's APB edge fix
      - 28 of 30
      - 18 of 20
 
