@@ -2,6 +2,7 @@
 
 # Design and kit
 export DESIGN ?= aurichalcite_sr
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_THREADS ?= 8
 export CLOCK_PERIOD_PS ?= 941
@@ -76,3 +77,14 @@ export CLONE_FANOUT ?= 48
 export CLONE_CLUSTER_LOADS ?= 32
 export SETUP_MARGIN_PS ?= 0
 export HOLD_MARGIN_PS ?= 10
+
+# Scan stitching
+export SCAN_CHAINS ?= 8
+export SCAN_BAND_UM ?= 1.08
+export SCAN_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
+
+# Clock tree
+export CTS_WIRE_LAYER ?= M5
+export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export BRANCH_SPREAD_PS ?= 30
