@@ -244,6 +244,91 @@ registers use synchronous resets, because ASAP7 has no scan flop with an
 asynchronous reset. The reset synchronizers and the ``core_ready``
 synchronizer, which keep their asynchronous inputs, stay off the scan chains.
 
+Floorplan
+---------
+
+The outline is tall, about 1.3:1, because the line-buffer macros are
+166.6 um high and set the north-south side. Its area follows from a starting
+utilization of 53% of the measured cell and macro area. With two trees
+synthesis gives 6,156 um2 of standard cells and the four macros take
+9,886 um2, so the core needs (6,156 + 9,886) / 0.53 = 30,268 um2, which at
+1.3:1 is 152.6 x 198.2 um. That leaves 31.6 um of rows above and below the
+line buffers for the input logic and the APB side.
+
+::
+
+            north: APB pins, APB slave and configuration bridge
+   +----+-----+-----+---------------------+---------+-------------+
+   |    |     |     | tree 0, levels 0-5  | leaf 0  |             |
+ W | in | LB0 | LB1 |---------------------+---------+ coefficient | E
+ e | &  | pins| pins|                     |         | sum,        | a
+ s | LB0| west| east| tree 1, levels 0-5  | leaf 1  | regressor,  | s
+ t | ctl|     |     |                     |         | output regs | t
+   +----+-----+-----+---------------------+---------+-------------+
+            south: clk, rst_n and scan pins; clock entry
+
+A channel of 17.28 um along the west edge holds the input register, line
+buffer 0's control and its pins. Line buffer 0 faces west and line buffer 1
+east, back to back, so the current sample, its flags and line buffer 0's read
+data cross the pair on M6 above the macros' M1 to M4 obstructions. Each tree
+has a horizontal band with its leaf store at 62% of the core width, mirrored
+so that its pins face the regressor along the east edge. Macros keep a
+2.16 um halo. Pins sit on their edge in bit order. The floorplan script finds
+every macro by its master and places it by rule, so the same script serves
+two to four trees.
+
+Power grid
+----------
+
+The budget is 3% of the typical 0.7 V supply, 21 mV on each rail. The macros
+draw 2 x 3 mW + 2 x 5 mW = 16 mW with two trees, and the grid is sized for
+up to 80 mW of standard-cell power, about 130 mA per rail or 4 uA/um2 over
+the core. A leaf store draws 7.1 mA over 1,556 um2, close to that average, so
+no macro needs a denser local grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Drop (mV)
+   * - M1, M2 rails
+     - cell rails
+     - 0.27 (row height)
+     - 0.2
+   * - V2 to V4 stacks
+     - 
+     - 
+     - 0.5
+   * - M5 straps
+     - 0.12
+     - 5.4
+     - 0.3
+   * - M6 straps
+     - 0.288
+     - 5.4
+     - 0.4
+   * - M7 straps on reserved tracks
+     - 0.544
+     - 10.24
+     - 1.5
+   * - M8 and M9 mesh, with the supply pins on M9
+     - 1.6
+     - 20.48
+     - 0.9
+
+Each strap is fed from both ends by the layer above, so its drop is
+J w r L^2 / 8, with J the current density, w the band that it serves, r its
+sheet resistance over width and L the pitch of the layer above. The total is
+about 3.8 mV (0.5%), which leaves room for the feed from the package and for
+the SoC's share of the budget. M6 and M8 run the same way, so the M7 straps
+are what joins the upper mesh to the lower grid (review finding R10). The
+vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um, and
+those between M8 and M9 0.114 um, because the default arrays break the
+deck's spacing. These figures are estimates until sign-off's ir check runs
+with the measured power.
+
 Timing budget
 -------------
 
