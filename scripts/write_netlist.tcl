@@ -1,0 +1,4 @@
+# Netlist of a database
+
+read_db $::env(NETLIST_DATABASE)
+write_verilog $::env(NETLIST_FILE)
