@@ -16,12 +16,14 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: help flow-env synth floorplan pdn scan global_place clone place report ci-flow \
+        stitch cts check-scan global_route detail_route finish gds \
         check-global-place check-floorplan check-floorplan-faults clean-flow FORCE
 
 help:
 	@echo "Flow stages:  make synth | floorplan | pdn | scan | global_place | clone | place | report"
+	@echo "              make stitch | cts | global_route | detail_route | finish | gds"
 	@echo "Flow checks:  make ci-flow (check-global-place, check-floorplan, check-floorplan-faults)"
-	@echo "Other:        make flow-env | clean-flow"
+	@echo "Other:        make check-scan | signoff | flow-env | clean-flow"
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -122,6 +124,64 @@ $(B)/reports/place_summary.txt: $(B)/stamps/5_report
 report: $(B)/reports/place_summary.txt
 
 # ---------------------------------------------------------------------------
+# Scan chains and clock tree
+$(B)/stamps/5_1_stitch: $(B)/4_4_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.py flow/flow_common.py,SCAN_CHAINS SCAN_BAND_UM $(view_vars))
+
+$(B)/5_1_stitch.odb: $(B)/stamps/5_1_stitch
+	$(OPENROAD_PYTHON) -log $(B)/logs/5_1_stitch.log flow/scan_stitch.py
+
+cts_vars := SCAN_CHAINS SCAN_PORT_BUFFER APB_CLOCK_MUX APB_CLOCK_MUX_LEG APB_CLOCK_MUX_PCLK_LEG CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_CANDIDATES CTS_MACRO_BUFFER CTS_SPREAD_PS CTS_DELAY_ROUNDS CTS_DELAY_BUFFER SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS \
+            $(lib_vars)
+
+$(B)/stamps/5_2_cts: $(B)/5_1_stitch.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),$(cts_vars))
+
+$(B)/5_2_cts.odb: $(B)/stamps/5_2_cts
+	$(OPENROAD) -log $(B)/logs/5_2_cts.log flow/cts.tcl
+
+# The branch report fails beyond BRANCH_SPREAD_PS, which stops the flow ahead of routing.
+$(B)/stamps/5_2_cts_report: $(B)/5_2_cts.odb FORCE
+	$(call stamp,$< flow/cts_report.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),BRANCH_SPREAD_PS SDC_FUNC $(lib_vars))
+
+$(B)/reports/cts_summary.txt: $(B)/stamps/5_2_cts_report
+	$(OPENROAD) -log $(B)/logs/5_2_cts_report.log flow/cts_report.tcl
+
+stitch: $(B)/5_1_stitch.odb
+cts: $(B)/5_2_cts.odb $(B)/reports/cts_summary.txt
+
+check-scan: $(B)/5_1_stitch.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(B)/5_1_stitch.odb
+
+# ---------------------------------------------------------------------------
+# Routing, fill and stream-out
+$(B)/stamps/6_1_global_route: $(B)/5_2_cts.odb $(B)/reports/cts_summary.txt FORCE
+	$(call stamp,$< flow/global_route.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),GRT_LAYER_ADJUSTMENT SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS $(lib_vars))
+
+$(B)/6_1_global_route.odb: $(B)/stamps/6_1_global_route
+	$(OPENROAD) -log $(B)/logs/6_1_global_route.log flow/global_route.tcl
+
+$(B)/stamps/6_2_detail_route: $(B)/6_1_global_route.odb FORCE
+	$(call stamp,$< flow/detail_route.tcl flow/load.tcl flow/tree_stage.tcl,DRT_END_ITERATION $(lib_vars))
+
+$(B)/6_2_detail_route.odb: $(B)/stamps/6_2_detail_route
+	$(OPENROAD) -log $(B)/logs/6_2_detail_route.log flow/detail_route.tcl
+
+$(B)/stamps/6_3_finish: $(B)/6_2_detail_route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),FILL_CELLS SDC_FUNC $(lib_vars))
+
+$(B)/6_final.odb: $(B)/stamps/6_3_finish
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(B)/logs/6_3_finish.log flow/finish.tcl
+
+$(B)/6_final.gds: $(B)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py > $(B)/logs/6_4_gds.log
+
+global_route: $(B)/6_1_global_route.odb
+detail_route: $(B)/6_2_detail_route.odb
+finish: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+
+# ---------------------------------------------------------------------------
 # CI: the flow through global placement, held to its checks
 check-global-place: $(B)/4_2_global_place.odb
 	$(OPENROAD) -log $(B)/logs/check_global_place.log flow/check_global_place.tcl
@@ -143,7 +203,9 @@ clean-flow:
 # Print the flow environment for a shell: eval "$$(make -s flow-env)"
 flow-env:
 	@$(foreach name,$(sort FLOW_BUILD PLATFORM_DIR SDC_SHIFT $(synth_vars) $(floorplan_vars) $(pdn_vars) $(lib_vars) \
-	  SCAN_CELL PLACE_DENSITY SDC_FUNC CLONE_FANOUT CLONE_CLUSTER_LOADS SETUP_MARGIN_PS HOLD_MARGIN_PS),\
+	  SCAN_CELL PLACE_DENSITY SDC_FUNC CLONE_FANOUT CLONE_CLUSTER_LOADS SETUP_MARGIN_PS HOLD_MARGIN_PS \
+	  SCAN_CHAINS SCAN_BAND_UM $(cts_vars) BRANCH_SPREAD_PS GRT_LAYER_ADJUSTMENT DRT_END_ITERATION FILL_CELLS \
+	  GDS_FILES GDS_BLACK_BOXES),\
 	  echo "export $(name)='$($(name))'";)
 
 # ---------------------------------------------------------------------------
@@ -151,7 +213,7 @@ flow-env:
 SIGNOFF_CONFIG := signoff/aurichalcite_sr.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test model-test signoff-function signoff-early ci
+.PHONY: test model-test signoff-function signoff-early signoff ci
 
 # Model
 model-test:
@@ -165,5 +227,60 @@ signoff-function:
 signoff-early: $(B)/4_2_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/4_2_global_place.odb -j $(SIGNOFF_CORES)
 
+# Every check on the streamed layout, then the own checks on the final database
+# Run the own checks even when sign-off fails, and fail at the end if either did.
+signoff: $(B)/6_final.gds
+	rm -f $(B)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(B) --out $(B)/signoff -j $(SIGNOFF_CORES) || touch $(B)/signoff.failed
+	$(MAKE) own-checks own-checks-faults OWN_PLACED=$(B)/6_final.odb OWN_NETLIST=$(B)/1_synth.v
+	test ! -e $(B)/signoff.failed
+
 # Everything that CI runs
 test ci: model-test signoff-function ci-flow signoff-early
+
+# ---------------------------------------------------------------------------
+# Own checks of the targets that signoff does not measure
+# They read what the flow has built and fail on a missing input rather than start the flow.
+OWN_CHECKS_THREADS ?= 4
+OWN_RUN_OPENROAD_PYTHON := openroad -python -no_splash -threads $(OWN_CHECKS_THREADS) -exit
+OWN_NETLIST ?= $(B)/1_synth.v
+OWN_PLACED ?= $(B)/4_4_place.odb
+
+.PHONY: own-checks own-checks-faults reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py
+
+reset-xcheck-netlist:
+	@mkdir -p build/scripts/reset_xcheck_netlist
+	NETLIST_DATABASE=$(OWN_PLACED) NETLIST_FILE=build/scripts/reset_xcheck_netlist/netlist.v \
+	  openroad -no_init -no_splash -threads $(OWN_CHECKS_THREADS) -exit scripts/write_netlist.tcl
+	python3 scripts/reset_xcheck.py --netlist --build build/scripts/reset_xcheck_netlist \
+	  build/scripts/reset_xcheck_netlist/netlist.v
+
+vt-mix:
+	$(OWN_RUN_OPENROAD_PYTHON) scripts/vt_mix.py $(OWN_PLACED)
+
+clone-count:
+	python3 scripts/clone_count.py --netlist $(OWN_NETLIST) --clones $(B)/reports/clones.txt
+
+utilization:
+	$(OWN_RUN_OPENROAD_PYTHON) scripts/utilization.py $(OWN_PLACED)
+
+idle-power:
+	python3 scripts/idle_power.py $(OWN_PLACED)
+
+own-checks: reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power
+
+# Each check must fail on its bad input, so a pass here is the failure.
+own_fault = @echo "[own-checks-faults] $(1)"; if $(2); then echo "FAIL: $(1) passed a bad input"; exit 1; \
+  else echo "bad input caught by $(1)"; fi
+
+own-checks-faults:
+	$(call own_fault,reset_xcheck,python3 scripts/reset_xcheck.py --command-file tests/cases/own_checks/reset_xcheck_no_rst_n.cf)
+	$(call own_fault,vt_mix,$(OWN_RUN_OPENROAD_PYTHON) scripts/vt_mix.py $(OWN_PLACED) --limit-pct 2)
+	$(call own_fault,clone_count,python3 scripts/clone_count.py --netlist tests/cases/own_checks/synth_merged.v \
+	  --clones tests/cases/own_checks/clones_empty.txt)
+	$(call own_fault,utilization,$(OWN_RUN_OPENROAD_PYTHON) scripts/utilization.py $(OWN_PLACED) --limit 0.50)
+	@# The power case reuses the activity of the last idle-power run, so run own-checks first.
+	$(call own_fault,idle_power,python3 scripts/idle_power.py $(OWN_PLACED) --report-only --limit-pct 1)

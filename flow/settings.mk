@@ -88,3 +88,21 @@ export CTS_WIRE_LAYER ?= M5
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export BRANCH_SPREAD_PS ?= 30
+
+# Routing
+export GRT_LAYER_ADJUSTMENT ?= 0.25
+export DRT_END_ITERATION ?= 64
+
+# Fill and stream-out
+export FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export GDS_FILES ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fakeram macros have no layout and stay empty cells in the GDS.
+export GDS_BLACK_BOXES ?= fakeram7_
+export CTS_MACRO_CANDIDATES ?= 6
+export CTS_SPREAD_PS ?= 20
+export CTS_DELAY_ROUNDS ?= 6
+export CTS_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
+export APB_CLOCK_MUX ?= u_apb_clock_mux.u_mux
+export APB_CLOCK_MUX_LEG ?= A1
+export APB_CLOCK_MUX_PCLK_LEG ?= B1
+export CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L

@@ -1,0 +1,231 @@
+# Clock tree and repair
+
+source [file dirname [info script]]/tree_stage.tcl
+load_stage 5_1_stitch.odb
+set block [ord::get_db_block]
+
+# Buffer the scan ports
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set core [$block getCoreArea]
+foreach direction {in out} {
+  for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set bterm [$block findBTerm "scan_${direction}\[$index\]"]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_${direction}_buffer_$index"]
+    if {$direction eq "in"} {
+      set buffered [odb::dbNet_create $block "scan_in_${index}_buffered"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+    } else {
+      $net rename "scan_out_${index}_chain"
+      set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Take the macros off the clock
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
+# registers, so their clock pins are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "took [llength $macro_clocks] macro clock pins off the clock"
+
+# Take the clk leg of the APB clock multiplexer off the tree
+# Through that leg the builder balances the APB registers against clk, and puts a long delay
+# chain ahead of the multiplexer that only the shift mode sees. The leg is hung back on the clk
+# tree once it is built.
+set mux_leg [[$block findInst $::env(APB_CLOCK_MUX)] findITerm $::env(APB_CLOCK_MUX_LEG)]
+set mux_root [[$mux_leg getNet] getName]
+$mux_leg disconnect
+
+# Nets of the tree below a net
+proc clock_subtree {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Build the tree
+# The platform estimates clock wires at 51 ohm/um, while M5 has 19, so the tree is sized for M5.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -balance_levels -apply_ndr none
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Read the constraints again with propagated clocks
+# The SDC's port budgets then count from the registers' mean arrival, and the flow's own settings
+# from load.tcl are laid on again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+foreach pin $::tied_enables {
+  set_logic_dc $pin
+}
+relax_scan_enable
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Hang each macro on the net of its branch that clocks it nearest the registers' mean
+# Of the branch's nets whose drivers lie nearest the macro, the one whose arrival at the macro's
+# clock pin lies closest to the mean is kept. A line buffer's pin faces away from the logic, and
+# the wire round the macro is slow, so where no net comes close enough a buffer beside the pin
+# takes the clock from the best net instead.
+proc nearest_nets {root xy count} {
+  set candidates {}
+  foreach net [clock_subtree $root] {
+    set driver_xy [[driver_of $net] getAvgXY]
+    lappend candidates [list $net [expr {abs([lindex $driver_xy 1] - [lindex $xy 1]) + abs([lindex $driver_xy 2] - [lindex $xy 2])}]]
+  }
+  return [lmap candidate [lrange [lsort -real -index 1 $candidates] 0 $count-1] {lindex $candidate 0}]
+}
+
+proc best_net {input pin nets target} {
+  set best ""
+  foreach net $nets {
+    $input connect $net
+    estimate_parasitics -placement
+    set offset [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $offset < [lindex $best 1]} {
+      set best [list $net $offset]
+    }
+    $input disconnect
+  }
+  $input connect [lindex $best 0]
+  return $best
+}
+
+lassign [branch_latencies clk] mean
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set macro_xy [$iterm getAvgXY]
+  set macro [[$iterm getInst] getName]
+  set pin [get_pins "$macro/[[$iterm getMTerm] getName]"]
+  set nets [nearest_nets [$block findNet $net_name] $macro_xy $::env(CTS_MACRO_CANDIDATES)]
+  lassign [best_net $iterm $pin $nets $mean] best offset
+  if {$offset > $::env(CTS_SPREAD_PS)} {
+    $iterm disconnect
+    regsub -all {[][\\]} $macro _ base
+    set buffer [odb::dbInst_create $block $macro_buffer "${base}_clock_buffer"]
+    set buffered [odb::dbNet_create $block "${base}_clock"]
+    $buffered setSigType CLOCK
+    $iterm connect $buffered
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [lindex $macro_xy 1] [lindex $macro_xy 2]
+    $buffer setPlacementStatus PLACED
+    lassign [best_net [$buffer findITerm A] $pin $nets $mean] best offset
+  }
+  puts [format "%s clocked from %s, %.1f ps from the mean" $macro [$best getName] $offset]
+}
+estimate_parasitics -placement
+
+# Hang the multiplexer's clk leg where the APB registers meet the clk mean in shift
+# The APB tree's own latency below the multiplexer is measured from pclk, and the leg goes on the
+# clk tree net, above the clock gates, whose driver switches closest to the time that leaves.
+lassign [branch_latencies pclk] apb_mean
+set mux_output [get_property [get_pins $::env(APB_CLOCK_MUX)/Y] arrival_max_rise]
+set mux_input [get_property [get_pins $::env(APB_CLOCK_MUX)/$::env(APB_CLOCK_MUX_PCLK_LEG)] arrival_max_rise]
+set target [expr {$mean - ($apb_mean - $mux_output) - ($mux_output - $mux_input)}]
+set best [$block findNet $mux_root]
+set best_offset inf
+set pending [list $best]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+    if {abs($arrival - $target) < $best_offset} {
+      set best [$output getNet]
+      set best_offset [expr {abs($arrival - $target)}]
+    }
+    lappend pending [$output getNet]
+  }
+}
+$mux_leg connect $best
+puts [format "APB clock multiplexer leg on %s, %.1f ps from the target of %.1f ps" [$best getName] $best_offset $target]
+estimate_parasitics -placement
+
+# Delay the early branches
+# The tree builder leaves some gates well ahead of the latest, so delay buffers go in front of
+# their clock pins until every branch is within CTS_SPREAD_PS of the latest branch of its clock.
+for {set round 0} {$round < $::env(CTS_DELAY_ROUNDS)} {incr round} {
+  set delayed 0
+  foreach clock {clk pclk} {
+    lassign [branch_latencies $clock] clock_mean means
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {gate latency} $means {
+      if {$gate ne "" && $latency < $latest - $::env(CTS_SPREAD_PS)} {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins "$gate/CLK"] -buffer_name branch_delay
+        incr delayed
+      }
+    }
+    puts [format "round %d, %s: mean %.1f ps, latest branch %.1f ps" $round $clock $clock_mean $latest]
+  }
+  puts "round $round: delayed $delayed branches"
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold, at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+global_connect
+
+write_db [stage_file 5_2_cts.odb]
