@@ -4,8 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Timing is at SS (0.63 V, 100 C) for setup and at FF for hold,
 with 5% derates, 28 ps setup and 8 ps hold uncertainty, and ideal clocks
-until the clock tree is built. Overflow and DRC counts need global and
-detailed routing, which no run has reached yet. Area is standard cells
+until the clock tree is built. DRC counts need detailed routing, which no
+run has finished yet. Area is standard cells
 without taps, plus macros.
 
 .. list-table::
@@ -39,6 +39,15 @@ without taps, plus macros.
      - not run
      - not run
      - 6,762 + 9,886
+   * - `trial_route <trial_route.rst>`_
+     - global route
+     - 2
+     - +0.4
+     - 0
+     - +3.4
+     - 0
+     - not run
+     - 58,621 instances
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3
