@@ -30,7 +30,7 @@ the testbench run (``+test=NAME``) or flow run that covers the finding.
      - ``rst_n`` is low for 16 cycles with ``vin_valid`` low. Gates that follow valid stop the clock, so the flags stay unknown and counters keep old values.
      - Serious
      - Every gate enable includes the domain's reset. S0 and the slot generator run every cycle. Valid, flags and ``processed`` are enabled by valid in or valid out.
-     - ``reset_core``: a reset in horizontal blanking mid-frame and a W x H block count at the minimum vertical blanking. The four-state power-up simulation follows with the routed netlist.
+     - ``reset_core``: a reset in horizontal blanking mid-frame and a W x H block count at the minimum vertical blanking. ``make reset-xcheck``: the four-state Icarus run with the reset applied while ``vin_valid`` is low, on the RTL and the placed netlist.
    * - R4
      - A processed frame stops at line 1000 and no flush follows, so ``BUSY`` stays high and every table access fails until a core reset.
      - Serious
@@ -60,7 +60,7 @@ the testbench run (``+test=NAME``) or flow run that covers the finding.
      - Flat synthesis merges the per-tree sample copies, so one register drives all tree bands and the clone list is empty.
      - Moderate
      - Per-tree registers are kept distinct in synthesis, and high-fanout registers are cloned after global placement by their loads' locations, in a stage that writes the clone list.
-     - The synthesis report's count of per-tree copies and the placement stage's clone list.
+     - ``make clone-count``: each tree's own copies in the synthesized netlist and the clones of each tree in the placement stage's clone list.
    * - R10
      - M6 and M8 both run horizontally, so the upper mesh reaches the lower grid only through thin M5 straps and drops 4.3% over a leaf store.
      - Moderate
