@@ -85,7 +85,7 @@ pdn: $(B)/3_pdn.odb
 # ---------------------------------------------------------------------------
 # Placement
 $(B)/stamps/4_1_scan: $(B)/3_pdn.odb FORCE
-	$(call stamp,$< flow/scan_swap.py flow/flow_common.py,SCAN_CELL $(view_vars))
+	$(call stamp,$< flow/scan_swap.py flow/flow_common.py,SCAN_CELL SCAN_EXCLUDE $(view_vars))
 
 $(B)/4_1_scan.odb: $(B)/stamps/4_1_scan
 	$(OPENROAD_PYTHON) -log $(B)/logs/4_1_scan.log flow/scan_swap.py
@@ -142,7 +142,7 @@ $(B)/5_2_cts.odb: $(B)/stamps/5_2_cts
 
 # The branch report fails beyond BRANCH_SPREAD_PS, which stops the flow ahead of routing.
 $(B)/stamps/5_2_cts_report: $(B)/5_2_cts.odb FORCE
-	$(call stamp,$< flow/cts_report.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),BRANCH_SPREAD_PS SDC_FUNC $(lib_vars))
+	$(call stamp,$< flow/cts_report.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),BRANCH_SPREAD_PS CTS_WIRE_LAYER SDC_FUNC $(lib_vars))
 
 $(B)/reports/cts_summary.txt: $(B)/stamps/5_2_cts_report
 	$(OPENROAD) -log $(B)/logs/5_2_cts_report.log flow/cts_report.tcl

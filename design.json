@@ -58,7 +58,9 @@
   "files": [
    "tb/aurichalcite_sr_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb"
+  ],
   "data": [
    "tests/cases"
   ],
@@ -74,7 +76,8 @@
    "+test=enable",
    "+test=reset_core",
    "+test=reset_apb",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=review"
   ]
  },
  "spec": "doc/interface.rst",

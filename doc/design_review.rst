@@ -71,3 +71,40 @@ the testbench run (``+test=NAME``) or flow run that covers the finding.
      - Moderate
      - Latency is 16 cycles from the slot, S0 to S16, with no spare stage. The specification states how trailing and flush blocks are counted.
      - ``workload``: every block's latency from its slot, asserted constant, with the trailing blocks' latency from their last real sample reported.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements raised four more
+cases, after the RTL was written. Each was checked by a directed test on the
+RTL as it stood (``review``, and ``reset_core`` and ``reset_apb`` for S3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - Read literally, the rule that every gate enable includes the domain's reset opens the gates of the node records and the request payload, which have no reset, so a core or APB reset would load them from the shared write bus.
+     - Serious
+     - Already handled. Those gates are enabled by the write or load alone, and the write and load terms are themselves reset. The plan's rule now applies only to gates whose registers are all reset.
+     - ``review``: all tables loaded, three core resets down to 0.4 ns with APB idle, then processed frames against the model without reloading and a readback of every record; eight leaf writes cut by ``presetn`` and a readback of every table word.
+   * - S2
+     - ``BUSY`` defined by events falls eight cycles into a processed frame that follows another at the minimum blanking, and never falls after a source that stopped mid-frame.
+     - Serious
+     - Already handled. ``BUSY`` is a level: an open processed frame or a processed patch in S0 to S16. The specification now states the exact cycles.
+     - ``review``: a probe of ``BUSY`` in every cycle across two processed frames at W + 8 blanking, after ``ENABLE`` falls with the pipeline full, and after a stopped source, with a table write served afterwards.
+   * - S3
+     - The reset synchronizers asserted asynchronously, so a reset falling just before a ``clk`` edge reached some synchronous resets and gate latches and not others. A leaf read-modify-write could then write a word that was never addressed, and a gate latch could go metastable. The APB side's copy of the core reset had the same fault.
+     - Serious
+     - Fixed. Each reset is caught by two asynchronously cleared flops and passed on through two plain stages, in both domains and on the APB side's copy of the core reset. The specification's reset timing moved by two edges.
+     - ``reset_core`` and ``reset_apb`` with the new edges, and sign-off's crossings check of the reset scheme.
+   * - S4
+     - The plan leaves open when ``FRAME_LINES`` is sampled, what a line after the last one does, and whether an early ``vin_sof`` starts a frame.
+     - Moderate
+     - Already settled in the specification: ``FRAME_LINES`` is taken at the ``vin_sof`` that starts a frame, a sample in the W + 8 window sets ``ERR_FRAME`` while the flush completes, and an early ``vin_sof`` sets ``ERR_FRAME`` and starts no frame. Wording made exact.
+     - ``review``: an extra line inside and after the window, ``FRAME_LINES`` written mid-frame, and a source shorter than ``FRAME_LINES``, each against the model.

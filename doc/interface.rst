@@ -350,8 +350,11 @@ frame that is not processed has no effect until the next ``vin_sof``.
 ``BUSY`` is set in the cycle in which a processed ``vin_sof`` sample is in
 the input register. It falls when the frame is over (its last flush slot has been issued, it was
 abandoned, or ``ENABLE`` was written to 0) and the last processed patch has
-left the output register. After ``ENABLE`` is written to 0, ``BUSY`` is low
-within 18 ``clk`` cycles, so a table access that starts four ``pclk`` cycles
+left the output register, so it stays high without a gap across processed
+frames at the minimum vertical blanking. It is low in the cycle after the last
+processed block is on the ``dout`` ports, unless a processed ``vin_sof`` has
+set it again. After ``ENABLE`` is written to 0, ``BUSY`` is low within 18
+``clk`` cycles of the write reaching the core, so a table access that starts four ``pclk`` cycles
 after that write has completed is served. Only processed patches read the
 leaf stores, so software can load the tables while an unprocessed stream
 runs.
@@ -359,8 +362,8 @@ runs.
 Malformed streams
 ~~~~~~~~~~~~~~~~~
 
-A malformed stream sets a sticky error bit in ``STATUS`` and abandons the
-frame. The sample that shows the fault is dropped and issues no slot. Every
+A malformed stream sets a sticky error bit in ``STATUS``. A fault while a
+frame is open also abandons that frame. The sample that shows the fault is dropped and issues no slot. Every
 later sample is ignored until the next ``vin_sof``, which may come at any
 later edge. Blocks already issued complete, and no trailing slot or flush line
 follows. The trailing slot of a line that ended correctly is still issued
@@ -391,49 +394,59 @@ error.
 Resets
 ------
 
-Each clock domain has its own reset, asserted asynchronously and released
-through a two-stage synchronizer. Let E1, E2 and E3 be the first three rising
-edges of ``clk`` after ``rst_n`` rises, and P1, P2 and P3 those of ``pclk``
-after ``presetn`` rises.
+Each clock domain has its own reset. A reset pulse of any width is caught
+asynchronously and held, then passed to the logic through two synchronizer
+stages without a clear, so every register and clock gate of the domain sees
+the reset assert and release at one clock edge. Let F1 to F4 be the first
+rising edges of ``clk`` after ``rst_n`` falls and E1 to E5 those after it
+rises, and G1 to G4 and Q1 to Q5 the same edges of ``pclk``. For ``presetn``,
+let P1 to P5 be the first rising edges of ``pclk`` after it rises.
 
 Core reset
 ~~~~~~~~~~
 
-While ``rst_n`` is low, video input is ignored, ``dout_valid``, ``dout_sof``
-and ``dout_eol`` are low from the first rising edge of ``clk``, and every APB
-access ends with ``pslverr``. ``CTRL``, ``STATUS`` and ``FRAME_LINES`` take
-their reset values, the frame state is cleared and the pipeline is emptied.
-The tables keep their contents.
+The core takes the reset at F3, or at F4 where the first synchronizer stage
+resolves late. Up to that edge the block runs on, so samples up to F2 may be
+taken and blocks leave as usual. From that edge on, video input is ignored
+and ``dout_valid``, ``dout_sof`` and ``dout_eol`` are low. ``CTRL``,
+``STATUS`` and ``FRAME_LINES`` take their reset values, the frame state is
+cleared and the pipeline is emptied. The tables keep their contents. A pulse
+shorter than one ``clk`` cycle resets the core for at least one cycle.
 
-The first sample that can be taken is the one at E3. After reset the block
+The first sample that can be taken is the one at E5. After reset the block
 waits for a ``vin_sof``, so samples of a frame in progress are ignored.
 
-The APB side learns of a core reset at once, however short the pulse, and
-ends an open transfer with ``pslverr``. While the core is down, a new transfer
-ends with ``pslverr`` in its first access cycle, with no wait state. It starts no new request until the
-core has left reset and has seen the request low. The first transfer that the
-core then serves is one whose setup phase ends at the third rising edge of
-``pclk`` after E3 or later. It moves one edge later where a synchronizer
-resolves late, or where the core must first see a request that was open at
-the reset go low. It moves one edge earlier where ``rst_n`` was low for less
-than one ``clk`` cycle, since the APB side then samples ``core_ready`` before
-the core has cleared it, or where a ``pclk`` edge falls on E3 itself and the
-synchronizer takes the change at once. Earlier transfers end with ``pslverr``. A transfer that a core reset
-interrupts may or may not have written its own address, and no other address
-changes.
+The APB side catches a core reset of any width in the same way and acts on it
+from G3, or G4 where its synchronizer resolves late. From then on it ends an
+open transfer with ``pslverr``, and a new transfer ends with ``pslverr`` in
+its first access cycle, with no wait state. A transfer whose setup phase ends
+before that edge may be served or refused, possibly after wait states. The
+APB side starts no new request until the core has left reset and has seen the
+request low, and until its own copy of the reset has been released. The first
+transfer that the core then serves is one whose setup phase ends at Q5 or at
+the third rising edge of ``pclk`` after E5, whichever is later, or at a later
+edge. It moves one edge later where a synchronizer resolves late, or where the
+core must first see a request that was open at the reset go low. It moves
+one edge earlier where a ``pclk`` edge falls on E5 itself and the synchronizer
+takes the change at once. Earlier transfers end with ``pslverr``. A transfer
+that a core reset interrupts may or may not have written its own address, and
+no other address changes.
 
 APB reset
 ~~~~~~~~~
 
-While ``presetn`` is low, ``pready``, ``pslverr`` and ``prdata`` are 0 and no
-request is raised. The core keeps processing video with its tables, and a
-request that the core had already taken completes there. The first edge at
-which the APB side takes a transfer is P3, and a transfer already in its
-access phase then is taken at that edge. If the core is still answering a
-request from before the reset, the transfer waits for that to end.
+The APB side takes the reset at the second rising edge of ``pclk`` after
+``presetn`` falls, or the third where the synchronizer resolves late. From
+then until P5, ``pready``, ``pslverr`` and ``prdata`` are 0 and no request is
+raised. A transfer may complete before that edge. The core keeps processing
+video with its tables, and a request that the core had already taken
+completes there. The first edge at which the APB side takes a transfer is P5,
+and a transfer already in its access phase then is taken at that edge. If the
+core is still answering a request from before the reset, the transfer waits
+for that to end.
 
 Both resets must be asserted at power-up, with both clocks running, for at
-least three cycles of each clock.
+least four cycles of each clock.
 
 APB transfers
 -------------
@@ -478,11 +491,11 @@ When requests meet
    * - A core reset during a transfer
      - The transfer ends with ``pslverr``. Its own address may or may not have been written.
    * - An APB reset during a transfer
-     - The transfer is dropped. The core completes the request if it had already taken it.
+     - The transfer is dropped. The core completes the request if it had already taken it, so its own address may or may not have been written, and no other address changes.
    * - A ``STATUS`` clear and a new error in one cycle
      - The bit stays set.
    * - ``FRAME_LINES`` written during a frame
-     - Used from the next ``vin_sof``.
+     - Used from the next ``vin_sof``. A frame takes ``FRAME_LINES`` as it stands in the cycle in which its ``vin_sof`` sample is in the input register, and which value that is for a write within a few cycles is free.
 
 Test mode
 ---------
@@ -493,6 +506,7 @@ shifts all eight scan chains at 100 MHz. ``scan_en`` enables every clock gate.
 With ``scan_en`` at 0 the block then works as in functional mode, except that
 APB transfers are timed by ``clk`` and ``pclk`` is not used, and after a reset
 the first sample is taken at E1 and the APB side takes a transfer at the first
-rising edge of ``clk`` after ``presetn`` rises.
+rising edge of ``clk`` after ``presetn`` rises. A reset then acts at once,
+without the synchronizer stages.
 The scan chains are stitched after synthesis, and their order is given in the
 flow's scan report.

@@ -174,10 +174,20 @@ request is high, so the core reads stable data, and the response is held in
 the core while the acknowledge is high.
 
 The core has a ``core_ready`` register that is cleared by its reset and set
-once it has seen the request low after reset. Its synchronizer on the APB side
-is cleared asynchronously by ``rst_n`` itself, so a reset pulse of any width is
-seen at once, and the APB side ends the open transfer with ``pslverr`` and
-raises no request until the flag and the synchronized acknowledge allow it.
+once it has seen the request low after reset. The APB side synchronizes it
+with plain flops and also keeps its own copy of the core reset, caught from
+``rst_n`` like the core's. While that copy is asserted the APB side ends the
+open transfer with ``pslverr`` and raises no request, and the copy is held
+long enough that the synchronized ``core_ready`` then comes from after the
+reset.
+
+Each reset synchronizer (``sr_reset_sync``) catches a pulse of any width in
+two asynchronously cleared flops and passes it on through two plain stages.
+The reset therefore asserts and releases at one clock edge for every
+register and clock gate of the domain. Were the synchronizer's output cleared
+asynchronously, a reset falling just before an edge would reach some
+synchronous resets and gate latches and not others, and a leaf
+read-modify-write could write a word that was never addressed.
 
 .. list-table::
    :header-rows: 1
@@ -192,12 +202,9 @@ raises no request until the flag and the synchronized acknowledge allow it.
    * - Request payload, response
      - Qualified
      - Held stable while the synchronized request or acknowledge is high
-   * - ``rst_n`` into the ``core_ready`` synchronizer
-     - Asynchronous clear
-     - Clears only, and the flag returns through the synchronizer
    * - ``rst_n``, ``presetn``
      - Reset synchronizer
-     - Asserted asynchronously, released after two edges
+     - Caught asynchronously, asserted and released after two plain stages
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 core period (0.941 ns) with its hold check removed, so that the synchronizer
@@ -233,16 +240,18 @@ alike, and no port register sits on an ungated branch.
      - APB slave
 
 Local gates are placed with their registers and enable each stage, band or
-record by its own valid or write. Every enable includes the domain's reset, so
-synchronous resets act while the stream is idle. An ICG whose enable is tied
+record by its own valid or write. The enable of every gate whose registers are
+all reset includes the domain's reset, so synchronous resets act while the
+stream is idle. The node records and the request payload have no reset, and
+their gates open only for a write or a load, whose own terms are reset. An ICG whose enable is tied
 to 1 passes no rising edge in static timing, so the always-on groups use a
 register instead of a constant.
 
 In test mode the APB domain runs on ``clk`` through ``sr_clock_mux``, the
 reset synchronizers are bypassed and ``scan_en`` enables every gate. All
 registers use synchronous resets, because ASAP7 has no scan flop with an
-asynchronous reset. The reset synchronizers and the ``core_ready``
-synchronizer, which keep their asynchronous inputs, stay off the scan chains.
+asynchronous reset. The reset synchronizers, which test mode bypasses, stay
+off the scan chains.
 
 Floorplan
 ---------

@@ -192,31 +192,42 @@ estimate_parasitics -placement
 # Delay the early branches
 # The tree builder leaves some gates well ahead of the latest, so delay buffers go in front of
 # their clock pins until every branch is within CTS_SPREAD_PS of the latest branch of its clock.
-for {set round 0} {$round < $::env(CTS_DELAY_ROUNDS)} {incr round} {
-  set delayed 0
-  foreach clock {clk pclk} {
-    lassign [branch_latencies $clock] clock_mean means
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    dict for {gate latency} $means {
-      if {$gate ne "" && $latency < $latest - $::env(CTS_SPREAD_PS)} {
-        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins "$gate/CLK"] -buffer_name branch_delay
-        incr delayed
+proc balance_branches {} {
+  for {set round 0} {$round < $::env(CTS_DELAY_ROUNDS)} {incr round} {
+    set delayed 0
+    foreach clock {clk pclk} {
+      lassign [branch_latencies $clock] clock_mean means
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+      dict for {gate latency} $means {
+        if {$gate ne "" && $latency < $latest - $::env(CTS_SPREAD_PS)} {
+          insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins "$gate/CLK"] -buffer_name branch_delay
+          incr delayed
+        }
       }
+      puts [format "round %d, %s: mean %.1f ps, latest branch %.1f ps" $round $clock $clock_mean $latest]
     }
-    puts [format "round %d, %s: mean %.1f ps, latest branch %.1f ps" $round $clock $clock_mean $latest]
+    puts "round $round: delayed $delayed branches"
+    if {!$delayed} {
+      break
+    }
+    estimate_parasitics -placement
   }
-  puts "round $round: delayed $delayed branches"
-  if {!$delayed} {
-    break
-  }
-  estimate_parasitics -placement
 }
+
+balance_branches
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold, at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+detailed_placement
+estimate_parasitics -placement
+
+# Balance again, since sizing and legalization move the branches, then repair hold
+balance_branches
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
 check_placement -verbose

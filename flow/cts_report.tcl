@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/tree_stage.tcl
 load_tree_stage 5_2_cts.odb
+
+# Estimate the clock wires on the layer the tree was built for, as the clock tree stage did
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 set report_dir [stage_file reports]
 set block [ord::get_db_block]

@@ -1,5 +1,6 @@
 # Scan flop swap
 
+import fnmatch
 import os
 import re
 import sys
@@ -17,16 +18,18 @@ db = design.getDb()
 scan_enable = block.findBTerm("scan_en").getNet()
 plain = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(SL|L|R)$")
 scan_base = re.sub(r"x\d_ASAP7_75t_\w+$", "", flow.setting("SCAN_CELL"))
+excluded = flow.setting("SCAN_EXCLUDE").split()
 
 # Swap every plain flop for its scan twin
 # DFFHQN and SDFH share D, CLK and QN, so the swap keeps every functional connection. Flops with an
-# asynchronous reset have no scan twin and stay as they are, off the chains.
+# asynchronous reset have no scan twin and stay as they are, off the chains. The reset synchronizers'
+# plain stages stay off the chains too, since test mode bypasses them.
 swapped = 0
 kept = {}
 for inst in list(block.getInsts()):
     master_name = inst.getMaster().getName()
     match = plain.match(master_name)
-    if not match:
+    if not match or any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in excluded):
         if re.match(r"(DFF|ASYNC)", master_name):
             kept[master_name] = kept.get(master_name, 0) + 1
         continue

@@ -73,6 +73,8 @@ export CLOCK_LAYERS ?= M4-M7
 export PLACE_DENSITY ?= 0.62
 export MAX_FANOUT ?= 24
 export SCAN_CELL ?= SDFHx1_ASAP7_75t_L
+# Reset synchronizer stages, which test mode bypasses
+export SCAN_EXCLUDE ?= *reset_sync.*
 export CLONE_FANOUT ?= 48
 export CLONE_CLUSTER_LOADS ?= 32
 export SETUP_MARGIN_PS ?= 0
@@ -94,7 +96,8 @@ export GRT_LAYER_ADJUSTMENT ?= 0.25
 export DRT_END_ITERATION ?= 64
 
 # Fill and stream-out
-export FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Each threshold flavour needs fillers of its own implant.
+export FILL_CELLS ?= $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export GDS_FILES ?= $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The fakeram macros have no layout and stay empty cells in the GDS.
 export GDS_BLACK_BOXES ?= fakeram7_

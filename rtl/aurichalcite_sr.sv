@@ -41,8 +41,6 @@ module aurichalcite_sr #(
   logic clk_table;
   logic clk_apb;
   logic apb_clk_selected;
-  logic core_running;
-  logic apb_running;
   logic core_reset_clk;
   logic apb_reset_clk;
 
@@ -119,17 +117,15 @@ module aurichalcite_sr #(
 
   assign scan_out = '0;
 
-  // Gate the core clock at the root and keep it running out of reset
+  // Gate the core clock at the root and keep it running
+  // The always-running gates are tied on, so that the reset synchronizers run from power-up
+  // whatever state their own output starts in.
   sr_clock_gate u_always_gate (
     .clk         (clk),
-    .enable      (core_running | ~core_rst_n),
+    .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (clk_always)
   );
-
-  always_ff @(posedge clk_always) begin
-    core_running <= 1'b1;
-  end
 
   sr_clock_gate u_pipe_gate (
     .clk         (clk),
@@ -148,7 +144,7 @@ module aurichalcite_sr #(
   // Synchronize the core reset
   sr_clock_gate u_core_reset_gate (
     .clk         (clk_always),
-    .enable      (core_running | ~core_rst_n),
+    .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (core_reset_clk)
   );
@@ -170,18 +166,14 @@ module aurichalcite_sr #(
 
   sr_clock_gate u_apb_gate (
     .clk         (apb_clk_selected),
-    .enable      (apb_running | ~apb_rst_n),
+    .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (clk_apb)
   );
 
-  always_ff @(posedge clk_apb) begin
-    apb_running <= 1'b1;
-  end
-
   sr_clock_gate u_apb_reset_gate (
     .clk         (clk_apb),
-    .enable      (apb_running | ~apb_rst_n),
+    .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (apb_reset_clk)
   );
@@ -376,6 +368,7 @@ module aurichalcite_sr #(
     .apb_rst_n        (apb_rst_n),
     .scan_en          (scan_en),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .psel             (psel),
     .penable          (penable),
     .pwrite           (pwrite),

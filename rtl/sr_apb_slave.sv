@@ -5,6 +5,7 @@ module sr_apb_slave (
   input  logic        apb_rst_n,
   input  logic        scan_en,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -42,6 +43,8 @@ module sr_apb_slave (
   logic        control_clk;
   logic        payload_clk;
   logic        ack_synced;
+  logic        core_ready_synced;
+  logic        core_alive;
   logic        core_up;
   logic        load;
 
@@ -76,15 +79,25 @@ module sr_apb_slave (
     .q       (ack_synced)
   );
 
-  // Clear the ready flag with the raw core reset so that no pulse is missed
   sr_sync #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk     (control_clk),
-    .clear_n (rst_n),
+    .clear_n (1'b1),
     .d       (core_ready),
-    .q       (core_up)
+    .q       (core_ready_synced)
   );
+
+  // Catch every core reset pulse, however short, and hold core_up low long
+  // enough that the synchronized core_ready is no longer the one from before it
+  sr_reset_sync u_core_reset_sync (
+    .clk          (control_clk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .reset_n_sync (core_alive)
+  );
+
+  assign core_up = core_ready_synced & core_alive;
 
   // Request payload
   // Hold the payload through an APB reset, because the core may still be reading it

@@ -7,18 +7,27 @@ module sr_reset_sync (
   output logic reset_n_sync
 );
 
+  logic caught;
+  logic held;
   logic first_stage;
   logic second_stage;
 
-  // Assert asynchronously, release after two edges
+  // Catch the reset asynchronously and hold it for at least one full cycle
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
+      caught <= 1'b0;
+      held <= 1'b0;
     end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
+      caught <= 1'b1;
+      held <= caught;
     end
+  end
+
+  // Assert and release through two stages without a clear, so that every
+  // synchronous reset and gate enable sees the change at one clock edge
+  always_ff @(posedge clk) begin
+    first_stage <= held;
+    second_stage <= first_stage;
   end
 
   // Bypass in test mode so that scan controls the reset

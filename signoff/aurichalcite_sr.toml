@@ -117,3 +117,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the scan chains after placement, and synthesis ties scan_out low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_config_bridge.ack", "u_config_bridge.core_ready"]
+reason = "the four-phase request and acknowledge and the core's ready flag each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is caught by two asynchronously cleared flops and passed on through two plain stages, in the core and on the APB side"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset is caught by two asynchronously cleared flops and passed on through two plain stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write*", "u_apb_slave.request_address*", "u_apb_slave.request_wdata*", "u_apb_slave.request_strobe*"]
+reason = "the payload is loaded before the request rises and held while it is high, and the core takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_bridge.response_rdata", "u_config_bridge.response_error"]
+reason = "the response is loaded before the acknowledge rises and held while it is high, and the APB side takes it only on the synchronized acknowledge"

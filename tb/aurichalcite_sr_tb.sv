@@ -241,71 +241,93 @@ module aurichalcite_sr_tb;
   end
 
   // Reset tracking
+  // Each reset edge is recorded as the index of the last clock edge before it. A clock edge at the same
+  // instant counts as coming after it, and the synchronizer that takes such an edge late is allowed for.
   realtime core_fall_time = -1.0;
   realtime core_rise_time = 0.0;
-  bit core_reset_pending = 0;
-  bit core_counting = 0;
-  int core_edges_after_rise = 0;
-  realtime e3_time = 0.0;
+  longint core_fall_edge = -NEVER;
+  longint core_fall_pedge = -NEVER;
+  longint core_rise_edge = NEVER;
+  longint core_rise_pedge = NEVER;
+  realtime e5_time = 0.0;
+  bit e5_coincident = 0;
   bit pclk_counting = 0;
-  int pedges_after_e3 = 0;
-  longint t3_pedge = 0;
-  bit t3_known = 1;
-  bit e3_coincident = 0;
-  realtime last_pclk_time = -1.0;
-  bit presetn_at_last_edge = 0;
+  int pedges_after_e5 = 0;
+  longint ready_pedge = 0;
+  longint first_pedge = 0;
+  bit first_known = 1;
+  longint apb_fall_edge = -NEVER;
+  longint apb_release_edge = -1;
 
-  always @(negedge rst_n) begin
+  function automatic longint edge_before(input longint count, input realtime last_time);
+    if (count > 0 && last_time == $realtime) return count - 1;
+    return count;
+  endfunction
+
+  function automatic void note_core_fall();
     core_fall_time = $realtime;
-    core_reset_pending = 1;
-    core_counting = 0;
+    core_fall_edge = edge_before(clk_edge, clk_edge_time);
+    core_fall_pedge = edge_before(pclk_edge, pclk_edge_time);
+    core_rise_edge = NEVER;
     pclk_counting = 0;
-    t3_known = 0;
-  end
+    first_known = 0;
+  endfunction
+
+  function automatic void note_apb_fall();
+    apb_fall_edge = edge_before(apb_edge, apb_edge_time);
+    apb_release_edge = NEVER;
+  endfunction
+
+  always @(negedge rst_n) note_core_fall();
 
   always @(posedge rst_n) begin
     core_rise_time = $realtime;
-    core_counting = 1;
-    core_edges_after_rise = 0;
+    core_rise_edge = edge_before(clk_edge, clk_edge_time);
+    core_rise_pedge = edge_before(pclk_edge, pclk_edge_time);
     pclk_counting = 0;
-    t3_known = 0;
+    first_known = 0;
   end
 
+  always @(negedge presetn) note_apb_fall();
+
+  // P5, or in test mode the first edge after the release
+  always @(posedge presetn) apb_release_edge = edge_before(apb_edge, apb_edge_time) + (apb_on_clk ? 1 : 5);
+
   function automatic void note_clk_edge();
-    if (!rst_n || core_reset_pending) begin
-      core_reset_pending = 0;
-      flush_scoreboard();
-    end
-    if (rst_n && core_counting) begin
-      core_edges_after_rise++;
-      if (core_edges_after_rise == 3) begin
-        e3_time = $realtime;
-        e3_coincident = (last_pclk_time == $realtime);
-        core_counting = 0;
-        pclk_counting = 1;
-        pedges_after_e3 = 0;
-      end
+    // Expect blocks up to F2 and maybe at F3, because the reset acts at F3 or F4, or at F1 in test mode.
+    // A block of F3 that did not leave is still queued at F4 and goes with the flush there.
+    if (clk_edge == core_fall_edge + (apb_on_clk ? 1 : 4)) flush_scoreboard();
+    if (rst_n && clk_edge == core_rise_edge + 5) begin
+      e5_time = $realtime;
+      e5_coincident = (pclk_edge > 0 && pclk_edge_time == $realtime);
+      pclk_counting = 1;
+      pedges_after_e5 = 0;
     end
   endfunction
 
   function automatic void note_pclk_edge();
-    last_pclk_time = $realtime;
-    if (rst_n && pclk_counting && $realtime == e3_time) e3_coincident = 1;
-    if (rst_n && pclk_counting && $realtime > e3_time) begin
-      pedges_after_e3++;
-      if (pedges_after_e3 == 3) begin
-        t3_pedge = pclk_edge;
-        t3_known = 1;
+    if (rst_n && pclk_counting && $realtime == e5_time) e5_coincident = 1;
+    if (rst_n && pclk_counting && $realtime > e5_time) begin
+      pedges_after_e5++;
+      if (pedges_after_e5 == 3) begin
+        ready_pedge = pclk_edge;
+        first_pedge = ready_pedge > core_rise_pedge + 5 ? ready_pedge : core_rise_pedge + 5;
+        first_known = 1;
         pclk_counting = 0;
       end
     end
   endfunction
 
   function automatic void note_apb_edge();
-    presetn_at_last_edge = presetn;
     apb_edge++;
     apb_edge_time = $realtime;
     apb_clock = 1'b1;
+  endfunction
+
+  // The APB side has taken its reset by this edge, at the third one after presetn fell at the latest
+  function automatic bit apb_reset_taken(input longint n);
+    if (apb_on_clk) return !presetn;
+    return n >= apb_fall_edge + 3 && n <= apb_release_edge;
   endfunction
 
   // Move a reset edge clear of every clock edge, so that its order against them is defined
@@ -495,6 +517,7 @@ module aurichalcite_sr_tb;
       end
       run_length = 0;
     end
+
     while (sb_queue.size() > 0 && sb_queue[0].load_edge < clk_edge) begin
       b = sb_queue.pop_front();
       error($sformatf("%s missing, expected at edge %0d", block_name(b), b.load_edge));
@@ -526,13 +549,20 @@ module aurichalcite_sr_tb;
   logic [31:0] s_prdata = '0;
   bit apb_monitor_on = 0;
 
+  // Hold the APB outputs at 0 from the fourth pclk edge after presetn falls up to P5, because a late
+  // synchronizer may pass the reset on only at the third. In test mode the reset acts at once.
+  function automatic bit apb_outputs_held(input longint n);
+    if (apb_on_clk) return !presetn || n <= apb_release_edge;
+    return n >= apb_fall_edge + 4 && n <= apb_release_edge;
+  endfunction
+
   function automatic void sample_apb();
     s_pready = pready;
     s_pslverr = pslverr;
     s_prdata = prdata;
     if (!apb_monitor_on) return;
-    if (!presetn && !presetn_at_last_edge) begin
-      if (pready || pslverr || prdata != '0) error("pready, pslverr or prdata not 0 while presetn is low");
+    if (apb_outputs_held(apb_edge + 1)) begin
+      if (pready || pslverr || prdata != '0) error($sformatf("pready, pslverr or prdata not 0 before APB edge %0d in an APB reset", apb_edge + 1));
     end else begin
       if (pready && !(psel && penable)) error($sformatf("pready high outside an access phase before APB edge %0d", apb_edge + 1));
       if (pslverr && !pready) error("pslverr without pready");
@@ -733,7 +763,7 @@ module aurichalcite_sr_tb;
         @(posedge apb_clock);
         if (apb_edge != last_edge + 1) fatal($sformatf("bench skipped APB edge %0d in an access phase", last_edge + 1));
         if (s_pready) break;
-        if (r.abortable && !presetn) begin
+        if (r.abortable && apb_reset_taken(apb_edge)) begin
           rsp_dropped = 1;
           break;
         end
@@ -1332,8 +1362,8 @@ module aurichalcite_sr_tb;
     test_mode = apb_on_clk;
     scan_en = 1'b0;
     scan_in = '0;
-    core_fall_time = 0.0;
-    t3_known = 0;
+    note_core_fall();
+    note_apb_fall();
     clocks_on = 1;
   endtask
 
@@ -1757,19 +1787,25 @@ module aurichalcite_sr_tb;
     end
   end
 
-  function automatic int core_class();
-    realtime period = PCLK_PS / 1000.0;
-    if (core_fall_time < 0.0 || core_fall_time >= xfer_done_time) return MUST_SERVE;
-    if (core_fall_time >= xfer_done_time - period) return EITHER;
-    if (core_fall_time >= xfer_setup_time) return MUST_REFUSE;
-    if (!t3_known) return MUST_REFUSE;
+  // The edge at which the APB side took the transfer, which is P5 for one set up during an APB reset
+  function automatic longint taken_pedge();
+    if (xfer_setup_pedge > apb_fall_edge + 2 && xfer_setup_pedge < apb_release_edge) return apb_release_edge;
+    return xfer_setup_pedge;
+  endfunction
 
-    // a pulse shorter than one clk cycle may be served one pclk edge early, any pulse one edge late
-    if (xfer_setup_pedge == t3_pedge - 1 && core_rise_time - core_fall_time < clk_period_ps / 1000.0) return EITHER;
-    // a pclk edge on E3 itself may already take core_ready, as a synchronizer may resolve either way
-    if (xfer_setup_pedge == t3_pedge - 1 && e3_coincident) return EITHER;
-    if (xfer_setup_pedge < t3_pedge) return MUST_REFUSE;
-    if (xfer_setup_pedge <= t3_pedge + 1) return EITHER;
+  function automatic int core_class();
+    longint setup = taken_pedge();
+    longint g3 = core_fall_pedge + 3;
+    if (core_fall_time < 0.0 || core_fall_time >= xfer_done_time) return MUST_SERVE;
+
+    // the APB side acts on the reset from G3, or from G4 where its synchronizer resolves late
+    if (setup <= g3) return xfer_done_pedge <= g3 + 1 ? EITHER : MUST_REFUSE;
+    if (!first_known) return MUST_REFUSE;
+
+    // a pclk edge on E5 itself may already take core_ready, unless Q5 is the later bound
+    if (setup == first_pedge - 1 && e5_coincident && ready_pedge > core_rise_pedge + 5) return EITHER;
+    if (setup < first_pedge) return MUST_REFUSE;
+    if (setup <= first_pedge + 1) return EITHER;
     return MUST_SERVE;
   endfunction
 
@@ -1780,25 +1816,33 @@ module aurichalcite_sr_tb;
   int late_refused = 0;
   int refused_down_count = 0;
 
+  function automatic string first_name();
+    if (first_known) return $sformatf("%0d", first_pedge);
+    return "not reached";
+  endfunction
+
   function automatic void judge_core(input logic err, input string what);
     int c = core_class();
+    longint setup = taken_pedge();
+    longint waits = xfer_wait_states - (setup - xfer_setup_pedge);
     class_count[c]++;
     if (err) refused_count++;
     if (c == EITHER && !err) either_served++;
-    if (c == EITHER && t3_known && xfer_setup_pedge == t3_pedge - 1 && !err) early_served++;
-    if (c == EITHER && t3_known && xfer_setup_pedge == t3_pedge + 1 && err) late_refused++;
+    if (c == EITHER && first_known && setup == first_pedge - 1 && !err) early_served++;
+    if (c == EITHER && first_known && setup == first_pedge + 1 && err) late_refused++;
     if (c == MUST_SERVE && err)
-      error($sformatf("%s refused: setup at pclk edge %0d, third pclk edge after E3 is %0d", what, xfer_setup_pedge, t3_pedge));
+      error($sformatf("%s refused: taken at pclk edge %0d, first edge to be served %0s", what, setup, first_name()));
     if (c == MUST_REFUSE && !err)
-      error($sformatf("%s served during or too soon after a core reset: setup at pclk edge %0d, T3 %0s",
-                      what, xfer_setup_pedge, t3_known ? $sformatf("%0d", t3_pedge) : "not reached"));
+      error($sformatf("%s served during or too soon after a core reset: taken at pclk edge %0d, done at %0d, G3 %0d, first edge to be served %0s",
+                      what, setup, xfer_done_pedge, core_fall_pedge + 3, first_name()));
 
     // A transfer that starts while the core is down is refused in its first access cycle
-    if (err && core_fall_time >= 0.0 && core_fall_time < xfer_setup_time && (!t3_known || xfer_setup_pedge <= t3_pedge + 1)) begin
+    if (err && core_fall_time >= 0.0 && core_fall_time < xfer_done_time && setup > core_fall_pedge + 3
+        && (!first_known || setup <= first_pedge + 1)) begin
       refused_down_count++;
-      if (xfer_wait_states != 0)
-        error($sformatf("%s: pslverr after %0d wait states with the core down at setup edge %0d, expected none",
-                        what, xfer_wait_states, xfer_setup_pedge));
+      if (waits != 0)
+        error($sformatf("%s: pslverr after %0d wait states with the core down at pclk edge %0d, expected none",
+                        what, waits, setup));
     end
   endfunction
 
@@ -1811,7 +1855,7 @@ module aurichalcite_sr_tb;
       apb(0, addr, '0, 4'h0, -1, 0, data, err, dropped);
       judge_core(err, $sformatf("read of %04h after a core reset", addr));
       tries++;
-    end while ((err || !rst_n || !t3_known || xfer_setup_pedge <= t3_pedge) && tries < 64 && !finished);
+    end while ((err || !rst_n || !first_known || taken_pedge() <= first_pedge) && tries < 64 && !finished);
     if (err) error("no access served after a core reset");
   endtask
 
@@ -1900,7 +1944,7 @@ module aurichalcite_sr_tb;
         may_be_old = rdata == old_x;
         may_be_new = rdata == new_x && kind != 1;
         set_shadow(addr_x, rdata);
-        settled = pulse_done && rst_n && t3_known && xfer_setup_pedge > t3_pedge;
+        settled = pulse_done && rst_n && first_known && taken_pedge() > first_pedge;
       end
       tries++;
     end
@@ -1923,11 +1967,11 @@ module aurichalcite_sr_tb;
   int short_pulses = 0;
   int short_pulses_over = 0;
 
-  // One R2 case: a core reset shorter than one pclk cycle with the bus idle, then reads from the pclk edges after it
+  // One R2 case: a core reset shorter than one pclk cycle with the bus idle, then reads from G1 to G4
   task automatic short_pulse_access(input int iteration);
     longint first_edge = pclk_edge + 3;
     realtime first_time = pclk_edge_time + 3 * PCLK_PS / 1000.0;
-    int delay = iteration % 3;
+    int delay = iteration % 4;
     realtime lead = 0.35 + 0.6 * (iteration % 8);
     realtime widths [4] = '{0.14, 0.45, 0.88, 3.1};
     logic [15:0] addr;
@@ -1954,7 +1998,7 @@ module aurichalcite_sr_tb;
     while (!finished) begin
       judge_core(err, what);
       if (!err && rdata != shadow_value(addr)) error($sformatf("%s gave %08h, expected %08h", what, rdata, shadow_value(addr)));
-      settled = !err && pulse_done && rst_n && t3_known && xfer_setup_pedge > t3_pedge;
+      settled = !err && pulse_done && rst_n && first_known && taken_pedge() > first_pedge;
       tries++;
       if (settled || tries >= 64) break;
       apb(0, addr, '0, 4'h0, -1, 0, rdata, err, dropped);
@@ -1964,6 +2008,48 @@ module aurichalcite_sr_tb;
     wait (pulse_done);
   endtask
 
+  // Release rst_n just after edge E0 with vin_sof at E1 to E5, so that only the frame from E5 is taken
+  task automatic frame_after_core_reset(input realtime width, input bit with_second);
+    realtime period = clk_period_ps / 1000.0;
+    longint release_edge = clk_edge + 40;
+    longint stop;
+    int id;
+    int second = -1;
+    for (int k = 1; k <= 4; k++) stim[release_edge + k] = {1'b1, 1'b1, 1'b0, 10'(100 * k)};
+    id = new_frame();
+    frame_sof[id] = release_edge + 5;
+    frame_height[id] = 2160;
+    stop = generate_frame(release_edge + 5, 8, 2160, 0, 0);
+
+    // a pulse of at least one cycle ends just after E0, a shorter one lies inside the cycle after E0
+    if (width >= period) begin
+      wait_edge(release_edge - $rtoi(width / period + 0.5));
+      #0.2;
+      rst_n = 1'b0;
+      wait_edge(release_edge);
+      #0.2;
+    end else begin
+      wait_edge(release_edge);
+      #0.2;
+      rst_n = 1'b0;
+      #(width);
+    end
+    rst_n = 1'b1;
+
+    // expect blocks only once the reset has emptied the pipeline at F4
+    wait_edge(release_edge + 4);
+    if (derive_blocks(release_edge + 5, stop, id, 1) != 1) fatal("frame at E5 not found");
+    push_derived(1);
+    if (with_second) place_generated(stop + 8 + 8, 16, 5, 0, 0, second, stop);
+    check_core_reset_values();
+    if (with_second) apb_write(LINES_ADDR, 32'd5, 4'hF);
+    wait_edge(sb_last_edge + 8);
+    if (frame_seen[id] != 8 * 2160) error($sformatf("frame from E5 gave %0d blocks, expected 17280", frame_seen[id]));
+    if (with_second && frame_seen[second] != 16 * 5) error($sformatf("frame after it gave %0d blocks, expected 80", frame_seen[second]));
+    apb_check(STATUS_ADDR, 32'h0, '1);
+    note($sformatf("frame from E5: %0d blocks", frame_seen[id]));
+  endtask
+
   task automatic test_reset_core();
     int first_frame;
     int frames;
@@ -1971,7 +2057,6 @@ module aurichalcite_sr_tb;
     longint stop;
     longint sof;
     longint eol;
-    longint release_edge;
     logic [31:0] data;
     noise_on = 1;
     load_case("workload");
@@ -2003,32 +2088,11 @@ module aurichalcite_sr_tb;
     if (frame_seen[id] != 3 * 24) error($sformatf("%0d blocks before the reset in blanking, expected 72", frame_seen[id]));
     apb_check(STATUS_ADDR, 32'h0, '1);
 
-    // Start a frame at E3 after samples with vin_sof at E1 and E2, which are not taken
-    note("vin_sof at E1, E2 and E3 after a core reset, FRAME_LINES at its reset value");
-    release_edge = clk_edge + 40;
-    stim[release_edge + 1] = {1'b1, 1'b1, 1'b0, 10'd100};
-    stim[release_edge + 2] = {1'b1, 1'b1, 1'b0, 10'd200};
-    id = new_frame();
-    frame_sof[id] = release_edge + 3;
-    frame_height[id] = 2160;
-    stop = generate_frame(release_edge + 3, 8, 2160, 0, 0);
-    wait_edge(release_edge - 10);
-    #0.2;
-    rst_n = 1'b0;
-    wait_edge(release_edge);
-    #0.2;
-    rst_n = 1'b1;
-    if (derive_blocks(release_edge + 3, stop, id, 1) != 1) fatal("frame at E3 not found");
-    push_derived(1);
-    place_generated(stop + 8 + 8, 16, 5, 0, 0, first_frame, stop);
-    check_core_reset_values();
-    wait_edge(release_edge + 10);
-    apb_write(LINES_ADDR, 32'd5, 4'hF);
-    wait_edge(sb_last_edge + 8);
-    if (frame_seen[id] != 8 * 2160 || frame_seen[first_frame] != 16 * 5)
-      error($sformatf("frames after reset gave %0d and %0d blocks, expected 17280 and 80", frame_seen[id], frame_seen[first_frame]));
-    apb_check(STATUS_ADDR, 32'h0, '1);
-    note($sformatf("frames after reset: %0d and %0d blocks", frame_seen[id], frame_seen[first_frame]));
+    // Start a frame at E5 after samples with vin_sof at E1 to E4, after a reset of 10 cycles and one of 0.4 ns
+    note("vin_sof at E1 to E5 after a core reset of 10 cycles, FRAME_LINES at its reset value");
+    frame_after_core_reset(10 * clk_period_ps / 1000.0, 1);
+    note("vin_sof at E1 to E5 after a core reset of 0.4 ns");
+    frame_after_core_reset(0.4, 0);
 
     // Sweep the reset width from 1 to 30 cycles and its phase during pending table accesses
     note("core reset during pending node writes, leaf reads and leaf writes");
@@ -2048,7 +2112,7 @@ module aurichalcite_sr_tb;
     note($sformatf("%0d of 102 accesses interrupted, %0d interrupted writes took effect", interrupted_count, written_count));
     note($sformatf("transfers near a reset: %0d to be served, %0d to be refused, %0d free (%0d of them served), %0d refused in all",
                    class_count[MUST_SERVE], class_count[MUST_REFUSE], class_count[EITHER], either_served, refused_count));
-    note($sformatf("%0d served one pclk edge before T3, %0d refused one edge after it", early_served, late_refused));
+    note($sformatf("%0d served one pclk edge before the first edge to be served, %0d refused one edge after it", early_served, late_refused));
     check_all_nodes();
     apb_check(CTRL_ADDR, 32'h0, '1);
     apb_check(LINES_ADDR, LINES_RESET, '1);
@@ -2079,6 +2143,26 @@ module aurichalcite_sr_tb;
 
   int apb_reset_interrupts = 0;
   int apb_reset_completions = 0;
+  longint shortest_read = NEVER;
+  longint longest_read = 0;
+
+  // Time reads that start from an idle bus with the handshake settled, as the first one after an APB reset does
+  task automatic time_idle_reads();
+    logic [15:0] addr;
+    longint time_taken;
+    for (int i = 0; i < 24 && !finished; i++) begin
+      wait_clk(24 + i);
+      if (i % 3 == 0) addr = ID_ADDR;
+      else if (i % 3 == 1) addr = node_addr(i % trees, i);
+      else addr = leaf_addr(i % trees, i, i % 8);
+      if (i % 3 == 0) apb_check(addr, 32'h5352_0100 | 32'(trees), '1);
+      else check_shadow(addr);
+      time_taken = xfer_done_pedge - xfer_setup_pedge;
+      if (time_taken < shortest_read) shortest_read = time_taken;
+      if (time_taken > longest_read) longest_read = time_taken;
+    end
+    note($sformatf("reads from an idle bus take %0d to %0d pclk edges", shortest_read, longest_read));
+  endtask
 
   // One APB reset case: a transfer dropped by presetn, then a read set up at P0 to P4
   task automatic apb_reset_case(input int iteration, input logic [15:0] first_addr, input bit first_write,
@@ -2099,15 +2183,18 @@ module aurichalcite_sr_tb;
     #(fall - $realtime);
     first_completed = side_done;
     if (!side_done) apb_reset_interrupts++;
-    if (side_done && side_err && first_write) error($sformatf("write of %04h before an APB reset refused", first_addr));
     presetn = 1'b0;
+
+    // an open transfer may still complete until the APB side takes the reset
     wait (side_done);
     if (!side_dropped && !first_completed) first_completed = 1;
     if (!side_dropped) apb_reset_completions++;
+    if (!side_dropped && side_err && first_write) error($sformatf("write of %04h around an APB reset refused", first_addr));
 
-    // read with its setup phase at P0 (in reset) to P4
+    // read with its setup phase at P0 (in reset) to P5, which the APB side takes at P5 and
+    // then completes as a read from an idle bus does
     release_pedge = pclk_edge + 2 + iteration % 4;
-    setup_index = iteration % 5;
+    setup_index = iteration % 6;
     side_write = 0;
     side_addr = read_addr;
     side_setup_at = release_pedge + setup_index;
@@ -2118,8 +2205,9 @@ module aurichalcite_sr_tb;
     presetn = 1'b1;
     wait (side_done);
     if (side_err) error($sformatf("read of %04h set up at P%0d after an APB reset refused", read_addr, setup_index));
-    if (xfer_done_pedge <= release_pedge + 3)
-      error($sformatf("read set up at P%0d completed at pclk edge %0d, before P3 %0d", setup_index, xfer_done_pedge, release_pedge + 3));
+    if (xfer_done_pedge < release_pedge + 5 + shortest_read || xfer_done_pedge > release_pedge + 5 + longest_read)
+      error($sformatf("read set up at P%0d completed at pclk edge %0d, not %0d to %0d edges after P5 %0d", setup_index,
+                      xfer_done_pedge, shortest_read, longest_read, release_pedge + 5));
     read_data = side_rdata;
   endtask
 
@@ -2138,6 +2226,7 @@ module aurichalcite_sr_tb;
     load_case("workload");
     load_tables();
     apb_read(ID_ADDR, id);
+    time_idle_reads();
 
     // Drop table writes with an APB reset while idle
     note("APB reset during table writes");
@@ -2383,6 +2472,17 @@ module aurichalcite_sr_tb;
     end
   end
 
+  // Cases from the second review of the plan
+  `include "aurichalcite_sr_review.svh"
+
+  initial begin
+    @(test_start);
+    if (test_id == 11) begin
+      test_review();
+      test_done = 1;
+    end
+  end
+
   initial begin
     string name;
     int id = 0;
@@ -2399,6 +2499,7 @@ module aurichalcite_sr_tb;
       "reset_core": id = 8;
       "reset_apb": id = 9;
       "test_mode": id = 10;
+      "review": id = 11;
       default: fatal($sformatf("unknown test %s", name));
     endcase
     watchdog_ns = 900000.0;
