@@ -142,7 +142,7 @@ $(B)/5_2_cts.odb: $(B)/stamps/5_2_cts
 
 # The branch report fails beyond BRANCH_SPREAD_PS, which stops the flow ahead of routing.
 $(B)/stamps/5_2_cts_report: $(B)/5_2_cts.odb FORCE
-	$(call stamp,$< flow/cts_report.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),BRANCH_SPREAD_PS CTS_WIRE_LAYER SDC_FUNC $(lib_vars))
+	$(call stamp,$< flow/cts_report.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),BRANCH_SPREAD_PS CTS_WIRE_LAYER SDC_FUNC $(lib_vars))
 
 $(B)/reports/cts_summary.txt: $(B)/stamps/5_2_cts_report
 	$(OPENROAD) -log $(B)/logs/5_2_cts_report.log flow/cts_report.tcl
@@ -156,19 +156,19 @@ check-scan: $(B)/5_1_stitch.odb
 # ---------------------------------------------------------------------------
 # Routing, fill and stream-out
 $(B)/stamps/6_1_global_route: $(B)/5_2_cts.odb $(B)/reports/cts_summary.txt FORCE
-	$(call stamp,$< flow/global_route.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),GRT_LAYER_ADJUSTMENT SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS $(lib_vars))
+	$(call stamp,$< flow/global_route.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),GRT_LAYER_ADJUSTMENT SDC_FUNC SETUP_MARGIN_PS HOLD_MARGIN_PS $(lib_vars))
 
 $(B)/6_1_global_route.odb: $(B)/stamps/6_1_global_route
 	$(OPENROAD) -log $(B)/logs/6_1_global_route.log flow/global_route.tcl
 
 $(B)/stamps/6_2_detail_route: $(B)/6_1_global_route.odb FORCE
-	$(call stamp,$< flow/detail_route.tcl flow/load.tcl flow/tree_stage.tcl,DRT_END_ITERATION $(lib_vars))
+	$(call stamp,$< flow/detail_route.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl,DRT_END_ITERATION $(lib_vars))
 
 $(B)/6_2_detail_route.odb: $(B)/stamps/6_2_detail_route
 	$(OPENROAD) -log $(B)/logs/6_2_detail_route.log flow/detail_route.tcl
 
 $(B)/stamps/6_3_finish: $(B)/6_2_detail_route.odb FORCE
-	$(call stamp,$< flow/finish.tcl flow/load.tcl flow/tree_stage.tcl $(sdc_files),FILL_CELLS SDC_FUNC $(lib_vars))
+	$(call stamp,$< flow/finish.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),FILL_CELLS SDC_FUNC $(lib_vars))
 
 $(B)/6_final.odb: $(B)/stamps/6_3_finish
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(B)/logs/6_3_finish.log flow/finish.tcl
@@ -246,7 +246,7 @@ OWN_RUN_OPENROAD_PYTHON := openroad -python -no_splash -threads $(OWN_CHECKS_THR
 OWN_NETLIST ?= $(B)/1_synth.v
 OWN_PLACED ?= $(B)/4_4_place.odb
 
-.PHONY: own-checks own-checks-faults reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power
+.PHONY: own-checks own-checks-faults reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power scan-shift
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py
@@ -270,7 +270,12 @@ utilization:
 idle-power:
 	python3 scripts/idle_power.py $(OWN_PLACED)
 
-own-checks: reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power
+# The chains exist from the stitch stage on, so give this check a stitched or later database.
+scan-shift:
+	python3 scripts/scan_shift.py --threads $(OWN_CHECKS_THREADS) --build build/scripts/scan_shift \
+	  $(OWN_PLACED) $(B)/reports/scan_chains.txt
+
+own-checks: reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power scan-shift
 
 # Each check must fail on its bad input, so a pass here is the failure.
 own_fault = @echo "[own-checks-faults] $(1)"; if $(2); then echo "FAIL: $(1) passed a bad input"; exit 1; \
@@ -281,6 +286,9 @@ own-checks-faults:
 	$(call own_fault,vt_mix,$(OWN_RUN_OPENROAD_PYTHON) scripts/vt_mix.py $(OWN_PLACED) --limit-pct 2)
 	$(call own_fault,clone_count,python3 scripts/clone_count.py --netlist tests/cases/own_checks/synth_merged.v \
 	  --clones tests/cases/own_checks/clones_empty.txt)
+	$(call own_fault,scan_shift,python3 scripts/scan_shift.py --threads $(OWN_CHECKS_THREADS) \
+	  --build build/scripts/scan_shift_fault $(OWN_PLACED) $(B)/reports/scan_chains.txt \
+	  --fault tests/cases/own_checks/scan_shift_moved_flop.json)
 	$(call own_fault,utilization,$(OWN_RUN_OPENROAD_PYTHON) scripts/utilization.py $(OWN_PLACED) --limit 0.50)
 	@# The power case reuses the activity of the last idle-power run, so run own-checks first.
 	$(call own_fault,idle_power,python3 scripts/idle_power.py $(OWN_PLACED) --report-only --limit-pct 1)

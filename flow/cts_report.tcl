@@ -1,7 +1,8 @@
 # Clock tree reports
 
 source [file dirname [info script]]/tree_stage.tcl
-load_tree_stage 5_2_cts.odb
+source [file dirname [info script]]/tree_constraints.tcl
+load_tree_constraints 5_2_cts.odb
 
 # Estimate the clock wires on the layer the tree was built for, as the clock tree stage did
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)

@@ -1,7 +1,8 @@
 # Detailed routing
 
 source [file dirname [info script]]/tree_stage.tcl
-load_tree_stage 6_1_global_route.odb
+source [file dirname [info script]]/tree_constraints.tcl
+load_tree_constraints 6_1_global_route.odb
 set report_dir [stage_file reports]
 
 # Route on the layers that load_stage sets

@@ -1,7 +1,8 @@
 # Fill and final reports
 
 source [file dirname [info script]]/tree_stage.tcl
-load_tree_stage 6_2_detail_route.odb
+source [file dirname [info script]]/tree_constraints.tcl
+load_tree_constraints 6_2_detail_route.odb
 set report_dir [stage_file reports]
 set block [ord::get_db_block]
 

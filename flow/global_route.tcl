@@ -1,7 +1,8 @@
 # Global routing
 
 source [file dirname [info script]]/tree_stage.tcl
-load_tree_stage 5_2_cts.odb
+source [file dirname [info script]]/tree_constraints.tcl
+load_tree_constraints 5_2_cts.odb
 set report_dir [stage_file reports]
 
 # Route

@@ -145,3 +145,19 @@ reason = "the payload is loaded before the request rises and held while it is hi
 scheme = "qualified"
 from = ["u_config_bridge.response_rdata", "u_config_bridge.response_error"]
 reason = "the response is loaded before the acknowledge rises and held while it is high, and the APB side takes it only on the synchronized acknowledge"
+
+# Inputs that the design does not need
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers and table words are 32 bits wide and word aligned, and pstrb selects the bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the specification grants every access whatever its protection type"
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave answers at the earliest in the cycle after it samples psel, which APB makes the first access cycle"
