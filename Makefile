@@ -16,12 +16,12 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: help flow-env synth floorplan pdn scan global_place clone place report ci-flow \
-        stitch cts check-scan global_route detail_route finish gds \
+        stitch cts check-scan global_route detail_route eco finish gds \
         check-global-place check-floorplan check-floorplan-faults clean-flow FORCE
 
 help:
 	@echo "Flow stages:  make synth | floorplan | pdn | scan | global_place | clone | place | report"
-	@echo "              make stitch | cts | global_route | detail_route | finish | gds"
+	@echo "              make stitch | cts | global_route | detail_route | eco | finish | gds"
 	@echo "Flow checks:  make ci-flow (check-global-place, check-floorplan, check-floorplan-faults)"
 	@echo "Other:        make check-scan | signoff | flow-env | clean-flow"
 
@@ -167,17 +167,25 @@ $(B)/stamps/6_2_detail_route: $(B)/6_1_global_route.odb FORCE
 $(B)/6_2_detail_route.odb: $(B)/stamps/6_2_detail_route
 	$(OPENROAD) -log $(B)/logs/6_2_detail_route.log flow/detail_route.tcl
 
-$(B)/stamps/6_3_finish: $(B)/6_2_detail_route.odb FORCE
+# Repair what the extracted timing of the routed layout misses, and route the changed nets again
+$(B)/stamps/6_3_eco: $(B)/6_2_detail_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SCAN_LINK_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC $(lib_vars))
+
+$(B)/6_3_eco.odb: $(B)/stamps/6_3_eco
+	$(OPENROAD) -log $(B)/logs/6_3_eco.log flow/eco.tcl
+
+$(B)/stamps/6_3_finish: $(B)/6_3_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),FILL_CELLS SDC_FUNC $(lib_vars))
 
 $(B)/6_final.odb: $(B)/stamps/6_3_finish
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(B)/logs/6_3_finish.log flow/finish.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(B)/logs/6_4_finish.log flow/finish.tcl
 
 $(B)/6_final.gds: $(B)/6_final.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py > $(B)/logs/6_4_gds.log
+	$(PYTHON_EXE) flow/gds.py > $(B)/logs/6_5_gds.log
 
 global_route: $(B)/6_1_global_route.odb
 detail_route: $(B)/6_2_detail_route.odb
+eco: $(B)/6_3_eco.odb
 finish: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 

@@ -37,8 +37,15 @@ if top is None:
     sys.exit(f"{definition} holds no cell {design}")
 
 # Replace each cell's abstract with its layout
+# Only cells that the libraries draw are cleared. The via cells that the DEF defines, such as the
+# router's multi-cut vias, keep their shapes.
+drawn = set()
+for name in setting("GDS_FILES").split():
+    library = db.Layout()
+    library.read(name)
+    drawn.update(cell.name for cell in library.each_cell())
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.cell_index() != top.cell_index() and cell.name in drawn:
         cell.clear()
 for name in setting("GDS_FILES").split():
     layout.read(name)

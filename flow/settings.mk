@@ -109,3 +109,8 @@ export APB_CLOCK_MUX ?= u_apb_clock_mux.u_mux
 export APB_CLOCK_MUX_LEG ?= A1
 export APB_CLOCK_MUX_PCLK_LEG ?= B1
 export CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
+
+# Repair after routing
+export ECO_SETUP_MARGIN_PS ?= 0
+export ECO_HOLD_MARGIN_PS ?= 5
+export ECO_SCAN_LINK_BUFFERS ?= 8

@@ -144,7 +144,7 @@ else:
     # Compile the gate-level bench
     run("verilate the gate-level bench",
         ["verilator", "--binary", "--timing", "--trace", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--timescale", "1ns/1ps", "--top-module", "power_top", "-j", str(arguments.threads),
+         "--timescale", "1ns/1ps", "--top-module", "power_top", "-I" + os.path.join(ROOT, "tb"), "-j", str(arguments.threads),
          "--build-jobs", str(arguments.threads), "-Mdir", os.path.join(build, "obj"), "-o", "sim",
          cells, extra, netlist] + BENCH + [top])
 
