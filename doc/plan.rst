@@ -227,7 +227,7 @@ alike, and no port register sits on an ungated branch.
      - Enable
      - Registers
    * - ``clk_always``
-     - A register that is 1 after reset
+     - Tied on
      - S0, line-buffer control, synchronizers, configuration, macros
    * - ``clk_pipe``
      - Any valid patch in S0 to S16
@@ -236,16 +236,19 @@ alike, and no port register sits on an ungated branch.
      - A node-record write in this cycle
      - Node records
    * - ``clk_apb``
-     - A register that is 1 after reset
+     - Tied on
      - APB slave
 
 Local gates are placed with their registers and enable each stage, band or
 record by its own valid or write. The enable of every gate whose registers are
 all reset includes the domain's reset, so synchronous resets act while the
 stream is idle. The node records and the request payload have no reset, and
-their gates open only for a write or a load, whose own terms are reset. An ICG whose enable is tied
-to 1 passes no rising edge in static timing, so the always-on groups use a
-register instead of a constant.
+their gates open only for a write or a load, whose own terms are reset. The always-running groups' gates
+are tied on. A register that is 1 after reset would be folded into the same
+constant by synthesis, and in the RTL it could start at 0 and stop the clock
+of the reset synchronizer behind it for good. An ICG whose enable is tied to 1
+passes no rising edge in OpenSTA, so the flow marks those enables as unknown
+before it reads the constraints.
 
 In test mode the APB domain runs on ``clk`` through ``sr_clock_mux``, the
 reset synchronizers are bypassed and ``scan_en`` enables every gate. All

@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_disable_timing -from B1 -to Y [get_cells u_apb_clock_mux.u_mux]
 # Hold scan_en high so that every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Hold both resets inactive while the chains shift. In test mode they bypass the synchronizers
+# and reach the clock-gate enables and pready directly, where the 941 ps reset bound cannot hold
+# on the 10 ns shift clock, and a reset during the shift would clear the synchronizers anyway.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 source $constraint_dir/environment.sdc
 
