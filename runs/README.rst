@@ -4,9 +4,10 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Timing is at SS (0.63 V, 100 C) for setup and at FF for hold,
 with 5% derates, 28 ps setup and 8 ps hold uncertainty, and ideal clocks
-until the clock tree is built. DRC counts need detailed routing, which no
-run has finished yet. Area is standard cells
-without taps, plus macros.
+until the clock tree is built. From ``first_full`` on, the figures are
+sign-off's, with extracted parasitics, and DRC counts the deck's markers
+beyond those that stock blocks also have. Area is standard cells without
+taps, plus macros.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,24 @@ without taps, plus macros.
      - 0
      - not run
      - 58,621 instances
+   * - `first_full <first_full.rst>`_
+     - GDS, sign-off
+     - 2
+     - -4.6
+     - -9.9
+     - -16.0
+     - 0
+     - 17,802
+     - 7,628 + 9,886
+   * - `final <routed_repair.rst>`_
+     - GDS, sign-off
+     - 2
+     - +6.8
+     - 0
+     - +2.9 (shift -34.3)
+     - 0
+     - 0
+     - 7,657 + 9,886
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3

@@ -137,10 +137,12 @@ Causes
   route itself ended with no violation.
 - Functional setup and hold: the few ps that the flow's own extraction also
   shows, which no stage repaired after routing.
-- Shift setup: ``reset.sdc`` bounded ``rst_n`` and ``presetn`` by 941 ps in
-  both modes. In shift mode the resets reach the registers and ``pready``
-  through the synchronizer bypass, on a 10 ns clock. The bound is now one
-  ``clk`` period of the mode.
+- Shift setup: ``reset.sdc`` bounds ``rst_n`` and ``presetn`` by 941 ps in
+  both modes. In shift mode the resets reach the gate enables and ``pready``
+  through the synchronizer bypass, on a 10 ns clock. A bound of one shift
+  period was tried and breaks the locked cap of 941 ps on every
+  ``set_max_delay``, so the shift mode now holds both resets inactive, as the
+  tester does while the chains shift.
 - Shift hold: scan links from an APB flop to a core flop, or back. The two
   trees were balanced apart, and the functional constraints cannot time these
   links, since ``clk`` and ``pclk`` are asynchronous there.
