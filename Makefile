@@ -169,7 +169,7 @@ $(B)/6_2_detail_route.odb: $(B)/stamps/6_2_detail_route
 
 # Repair what the extracted timing of the routed layout misses, and route the changed nets again
 $(B)/stamps/6_3_eco: $(B)/6_2_detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SCAN_LINK_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC $(lib_vars))
+	$(call stamp,$< flow/eco.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SCAN_LINK_BUFFERS ECO_CROSSING_MIN_PS ECO_PORT_BUFFER CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC $(lib_vars))
 
 $(B)/6_3_eco.odb: $(B)/stamps/6_3_eco
 	$(OPENROAD) -log $(B)/logs/6_3_eco.log flow/eco.tcl

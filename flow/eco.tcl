@@ -71,6 +71,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
+# Buffer the test_mode port
+# The port buffering before placement skips an input under case analysis, so the port drove its
+# loads across the block with 450 ps of slew at SS.
+insert_buffer -net test_mode -buffer_cell $::env(ECO_PORT_BUFFER) -buffer_name test_mode_buffer
+
 # Delay the scan links between the clk and pclk domains
 # In shift mode both domains run on clk, but their trees were balanced apart, so a link from
 # one to the other missed hold by up to 80 ps at sign-off. The functional constraints cannot
@@ -90,6 +95,17 @@ foreach inst [$block getInsts] {
   incr scan_links
 }
 puts "delayed $scan_links scan links between clock domains"
+
+# Hold the clock-domain crossings as test mode sees them
+# In test mode the APB side runs on clk, so each crossing between the two domains becomes a
+# same-clock path, which missed hold at sign-off by up to 34 ps. The functional constraints
+# declare the crossings asynchronous, so for this repair alone each one must take at least
+# ECO_CROSSING_MIN_PS without clock latency, which covers the skew between the two trees.
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_min_delay -ignore_clock_latency $::env(ECO_CROSSING_MIN_PS) -from [get_clocks clk] -to [get_clocks pclk]
+set_min_delay -ignore_clock_latency $::env(ECO_CROSSING_MIN_PS) -from [get_clocks pclk] -to [get_clocks clk]
+repair_timing -hold -hold_margin 0
 
 # Legalize only the new and resized cells
 # Fill comes later, so the rows still have room. The other cells are locked meanwhile.

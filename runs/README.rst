@@ -58,7 +58,7 @@ taps, plus macros.
      - 0
      - 17,802
      - 7,628 + 9,886
-   * - `final <routed_repair.rst>`_
+   * - `routed_repair <routed_repair.rst>`_
      - GDS, sign-off
      - 2
      - +6.8
@@ -67,6 +67,15 @@ taps, plus macros.
      - 0
      - 0
      - 7,657 + 9,886
+   * - `final <crossing_repair.rst>`_
+     - GDS, sign-off
+     - 2
+     - +4.9
+     - 0
+     - +3.2 (shift +3.2)
+     - 0
+     - 0
+     - 7,709 + 9,886
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3

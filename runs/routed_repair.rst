@@ -6,10 +6,10 @@ and hold, shift-mode hold on the scan links between the ``clk`` and ``pclk``
 domains, and routing and DRC markers from lost router patches. This run
 starts from the same detailed route and adds the repair stage
 ``flow/eco.tcl`` (``make gds``, eight threads, flow of commit ``dbf9615``
-with the constraints of commit ``91d4c51``, in ``build/flow_eco2``). Its
-layout is the one the figures of the README come from.
+with the constraints of commit ``91d4c51``, in ``build/flow_eco2``). The
+next run, ``crossing_repair.rst``, repairs what it left.
 
-.. image:: final_layout.png
+.. image:: routed_repair.png
    :width: 320
 
 Repair
@@ -121,7 +121,14 @@ What still fails, in the tool's words:
   buffer. The flow's port buffering skips inputs under case analysis, so it
   needs a buffer inserted by name.
 
-Each stands in ``signoff/pending`` with these figures.
+Each stands in ``signoff/pending`` with these figures. Run again on the
+same layout with those rows (``--out build/flow_eco2/signoff_open``, without
+``--record``), sign-off gave::
+
+  SIGNOFF OPEN aurichalcite_sr (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every recorded figure within 2% of ``runs/signoff.csv`` (record, 22 of
+22 items).
 
 Own checks
 ----------
