@@ -95,7 +95,14 @@ fails under the pending row ... remove the row``). Every timing item passed:
      - +5,835
      - -29.8
 
-The row was removed. Two items stay open, with their new figures in
+The row was removed. Run again on the same layout without it
+(``--out build/flow_eco3/signoff_open``, without ``--record``), sign-off
+gave::
+
+  SIGNOFF OPEN aurichalcite_sr (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every recorded figure within 2% of ``runs/signoff.csv`` (record, 22 of
+22 items). Two items stay open, with their new figures in
 ``signoff/pending``:
 
 .. code-block:: text
