@@ -318,3 +318,6 @@ own-checks-faults:
 
 # Hand-off views, model check and per-stage slack table
 include mk/handoff.mk
+
+# The release 1.0 layout, which the ECO of release 1.1 starts from
+include mk/release_1_0.mk
