@@ -47,6 +47,7 @@ module sr_apb_slave (
   logic        core_alive;
   logic        core_up;
   logic        load;
+  logic        request_closed;
 
   // Clock gates
   sr_clock_gate u_control_gate (
@@ -101,7 +102,13 @@ module sr_apb_slave (
 
   // Request payload
   // Hold the payload through an APB reset, because the core may still be reading it
-  assign load = apb_rst_n & (state == IDLE) & psel & core_up & ~ack_synced;
+  assign load = apb_rst_n & (state == IDLE) & psel & core_up & ~request & ~ack_synced;
+
+  // Hold every raised request until the core acknowledges it, since a core that has not yet
+  // taken its own reset can still answer it at a slower core clock. Drop it unanswered only
+  // while both domains are in reset and the core has cleared its ready flag, which sets the
+  // request at power-up.
+  assign request_closed = ack_synced | (~core_alive & ~core_ready_synced);
 
   always_ff @(posedge payload_clk) begin
     request_write <= pwrite;
@@ -114,11 +121,17 @@ module sr_apb_slave (
   always_ff @(posedge control_clk) begin
     if (!apb_rst_n) begin
       state <= IDLE;
-      request <= 1'b0;
+      if (request_closed) begin
+        request <= 1'b0;
+      end
       completion <= 1'b0;
       completion_error <= 1'b0;
       read_data <= '0;
     end else begin
+      if (ack_synced) begin
+        request <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (psel && !core_up) begin
@@ -134,12 +147,10 @@ module sr_apb_slave (
         WAIT: begin
           if (!core_up) begin
             state <= DONE;
-            request <= 1'b0;
             completion <= 1'b1;
             completion_error <= 1'b1;
           end else if (ack_synced) begin
             state <= DONE;
-            request <= 1'b0;
             completion <= 1'b1;
             completion_error <= response_error;
             if (!request_write && !response_error) begin
@@ -176,10 +187,13 @@ module sr_apb_slave (
 
   // Handshake rules
   request_held : assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !reset_seen)
-    !$past(request && core_up && !ack_synced) || request);
+    !$past(request && !ack_synced) || request);
 
   request_raised : assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !reset_seen)
     !(request && !$past(request)) || $past(core_up && !ack_synced && apb_rst_n));
+
+  request_dropped : assert property (@(posedge clk_apb) disable iff (!reset_seen)
+    !(!request && $past(request)) || $past(request_closed));
 
   payload_stable : assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !reset_seen)
     !(request && $past(request)) || {request_write, request_address, request_wdata, request_strobe} == $past({request_write, request_address, request_wdata, request_strobe}));

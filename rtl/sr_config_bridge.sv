@@ -52,6 +52,7 @@ module sr_config_bridge #(
   logic          capture_clk;
   logic          request_synced;
   logic          take;
+  logic          flush;
   logic          capture;
 
   logic          is_register;
@@ -119,6 +120,10 @@ module sr_config_bridge #(
 
   assign take = (state == IDLE) & core_ready & request_synced;
 
+  // Answer a request left open over a core reset with an error and without any access, because
+  // it may have been served in part. The APB side takes no read data with an error.
+  assign flush = (state == IDLE) & ~core_ready & request_synced & ~ack;
+
   // A table access is refused while BUSY is set in the cycle in which the request is taken
   always_comb begin
     access_error = 1'b1;
@@ -185,7 +190,7 @@ module sr_config_bridge #(
   end
 
   // Captured operands and response
-  assign capture = take | (state == LEAF_MERGE);
+  assign capture = take | flush | (state == LEAF_MERGE);
 
   always_ff @(posedge capture_clk) begin
     if (take) begin
@@ -206,16 +211,21 @@ module sr_config_bridge #(
       end
     end else begin
       merged_word <= word_merged;
-      response_error <= 1'b0;
+      response_error <= flush;
       response_rdata <= operation_write ? 32'b0 : word_current;
     end
   end
 
   // Request sequencing
   always_ff @(posedge control_clk) begin
+    // Release the acknowledge only once the request is seen low, in reset too, so that the APB
+    // side never takes a fall caused by a core reset for the end of the handshake
+    if (!request_synced) begin
+      ack <= 1'b0;
+    end
+
     if (!core_rst_n) begin
       state <= IDLE;
-      ack <= 1'b0;
       core_ready <= 1'b0;
       node_write <= '0;
       leaf_request <= '0;
@@ -237,7 +247,7 @@ module sr_config_bridge #(
           if (start_leaf) begin
             state <= LEAF_ISSUED;
             leaf_request <= NUM_TREES'(1) << leaf_tree;
-          end else if (take) begin
+          end else if (take || flush) begin
             state <= RESPOND;
             ack <= 1'b1;
             if (start_node_write) begin
@@ -287,9 +297,9 @@ module sr_config_bridge #(
 
   // Handshake rules
   ack_after_take : assert property (@(posedge clk_always) disable iff (!core_rst_n || !reset_seen)
-    !(ack && !$past(ack)) || $past(take || state == LEAF_MERGE));
+    !(ack && !$past(ack)) || $past(take || flush || state == LEAF_MERGE));
 
-  ack_released : assert property (@(posedge clk_always) disable iff (!core_rst_n || !reset_seen)
+  ack_released : assert property (@(posedge clk_always) disable iff (!reset_seen)
     !(!ack && $past(ack)) || !$past(request_synced));
 
   take_when_ready : assert property (@(posedge clk_always) disable iff (!core_rst_n || !reset_seen)
