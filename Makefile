@@ -247,16 +247,16 @@ signoff-function:
 signoff-early: $(B)/4_2_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/4_2_global_place.odb -j $(SIGNOFF_CORES)
 
-# Every check on the streamed layout, then the own checks on the final database
+# Every check on the layout of the ECO, then the own checks on its final database
 # Run the own checks even when sign-off fails, and fail at the end if either did.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
-signoff: $(B)/6_final.gds
-	rm -f $(B)/signoff.failed
-	$(MAKE) handoff
-	signoff run $(SIGNOFF_CONFIG) -D build=$(B) --out $(B)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch $(B)/signoff.failed
-	$(MAKE) own-checks own-checks-faults OWN_PLACED=$(B)/6_final.odb OWN_NETLIST=$(B)/1_synth.v
-	$(MAKE) model-check model-check-fault stage-slack
-	test ! -e $(B)/signoff.failed
+signoff: build/eco/6_final.gds
+	rm -f build/eco/signoff.failed
+	$(MAKE) handoff FLOW_BUILD=build/eco
+	signoff run $(SIGNOFF_CONFIG) -D build=build/eco --out build/eco/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/eco/signoff.failed
+	$(MAKE) own-checks own-checks-faults FLOW_BUILD=build/eco OWN_PLACED=build/eco/6_final.odb OWN_NETLIST=build/eco/1_synth.v
+	$(MAKE) model-check model-check-fault stage-slack FLOW_BUILD=build/eco
+	test ! -e build/eco/signoff.failed
 
 # Everything that CI runs
 test ci: model-test signoff-function ci-flow signoff-early
@@ -321,3 +321,6 @@ include mk/handoff.mk
 
 # The release 1.0 layout, which the ECO of release 1.1 starts from
 include mk/release_1_0.mk
+
+# The functional ECO of release 1.1 on that layout
+include mk/eco.mk

@@ -4,12 +4,20 @@ design = "design.json"
 patience = 4
 
 [vars]
-build = "build/flow"
+build = "build/eco"
+start = "build/release_1_0/build/flow"
 
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
+
+# Release 1.1 is a functional ECO on the release 1.0 layout
+[frozen]
+start = "$start/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the ECO of the handshake across a reset removes the gates of the old cones of nine registers and clock-gate enables, which nothing else reads"
 
 [[mode]]
 name = "func"
@@ -178,6 +186,10 @@ fails = "bench:run/test=reset_core"
 [[fault]]
 patch = "tests/cases/faults/r2_short_core_reset_unseen.patch"
 fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/cases/faults/r2_release_1_0_handshake.patch"
+fails = "bench:run/test=ratio"
 
 [[fault]]
 patch = "tests/cases/faults/r3_input_stage_follows_valid.patch"

@@ -1,0 +1,271 @@
+# Functional ECO on the routed database
+
+package require json
+source $::env(FLOW_DIR)/tree_stage.tcl
+source $::env(FLOW_DIR)/tree_constraints.tcl
+
+# Read the start layout with the flow's constraints
+set ::env(FLOW_BUILD) $::env(ECO_START_BUILD)
+load_tree_constraints 6_final.odb
+set ::env(FLOW_BUILD) $::env(ECO_BUILD)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report_dir $::env(ECO_BUILD)/reports
+file mkdir $report_dir
+set plan [json::json2dict [read [open $::env(ECO_PLAN)]]]
+set prefix $::env(ECO_NAME)
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+# Take out the fill, which is placed again after routing
+set fill 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill
+  }
+}
+puts "removed $fill fill cells"
+
+# Note each signal net's pins and the cells' places and masters
+set start_status {}
+set start_master {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+# Create the new gates and their output nets
+set new_insts {}
+set new_names {}
+set gate_net {}
+set number 0
+dict for {gate info} [dict get $plan gates] {
+  set master [$db findMaster [dict get $info cell]]
+  if {$master eq "NULL"} {
+    error "no master [dict get $info cell]"
+  }
+  set inst [odb::dbInst_create $block $master "${prefix}_$number"]
+  set net [odb::dbNet_create $block "${prefix}_net_$number"]
+  [$inst findITerm [dict get $info output]] connect $net
+  dict set gate_net $gate $net
+  lappend new_insts $inst
+  dict set new_names [$inst getName] 1
+  incr number
+}
+
+# Resolve a reference of the plan to a net of the database
+set ties 0
+proc reference_net {reference} {
+  if {[dict exists $reference gate]} {
+    return [dict get $::gate_net [dict get $reference gate]]
+  }
+  if {[dict exists $reference instances]} {
+    foreach candidate [dict get $reference instances] {
+      lassign $candidate name pin
+      set inst [find_inst $name]
+      if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        return [[$inst findITerm $pin] getNet]
+      }
+    }
+    error "none of [dict get $reference instances] is in the database"
+  }
+  if {[dict exists $reference port]} {
+    return [[$::block findBTerm [dict get $reference port]] getNet]
+  }
+  set value [dict get $reference const]
+  set cell [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] "${::prefix}_tie_$::ties"]
+  set net [odb::dbNet_create $::block "${::prefix}_tie_net_$::ties"]
+  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+  lappend ::new_insts $inst
+  dict set ::new_names [$inst getName] 1
+  incr ::ties
+  return $net
+}
+
+# Connect the new gates' inputs
+set index 0
+dict for {gate info} [dict get $plan gates] {
+  set inst [$block findInst "${prefix}_$index"]
+  incr index
+  dict for {pin reference} [dict get $info inputs] {
+    [$inst findITerm $pin] connect [reference_net $reference]
+  }
+}
+
+# Move each changed register input, and its clones' inputs, to the new logic
+set released {}
+set rewired 0
+foreach register [dict get $plan registers] {
+  set name [dict get $register instance]
+  set copies [list [find_inst $name]]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_clone\d+$} [$inst getName] -> original] && $original eq [[lindex $copies 0] getName]} {
+      lappend copies $inst
+    }
+  }
+  dict for {pin reference} [dict get $register pins] {
+    set net [reference_net $reference]
+    foreach inst $copies {
+      set iterm [$inst findITerm $pin]
+      set old [$iterm getNet]
+      if {$old ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+        lappend released [$old getName]
+        incr rewired
+      }
+    }
+  }
+}
+puts "moved $rewired register and clock-gate inputs to the new logic"
+
+# Remove the gates that no longer drive anything
+set removed 0
+set removed_names {}
+while {[llength $released]} {
+  set net [$block findNet [lindex $released 0]]
+  set released [lrange $released 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || $driver eq ""} {
+    continue
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC|ICG)} [$master getName]] ||
+      [dict exists $new_names [$driver getName]]} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && [$iterm isInputSignal] && ![$input isSpecial]} {
+      lappend released [$input getName]
+    }
+  }
+  lappend removed_names "[$driver getName] [$master getName]"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "removed $removed gates that drove nothing"
+
+# Place each new gate among the pins that it connects, then legalize the new gates alone
+foreach inst $new_insts {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $new_names [$other_inst getName]]} {
+        continue
+      }
+      lassign [$other_inst getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    lassign [[$block getCoreArea] ll] x y
+    set count 1
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+check_placement -verbose
+global_connect
+
+# Route the changed nets on new guides
+set pins_after [net_pins $block]
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {!([dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name])} {
+    lappend changed $net
+  }
+}
+global_route -end_incremental
+if {$::env(ECO_REROUTE) eq "all"} {
+  set ripped [$block getNets]
+} else {
+  set ripped $changed
+}
+set rerouted 0
+foreach net $ripped {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "[llength $changed] nets changed, [llength $ripped] nets to route"
+detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $report_dir/eco_patch_drc.rpt -verbose 1
+global_connect
+
+# Summary
+set summary [open $report_dir/eco_patch_summary.txt w]
+puts $summary "gates_added [llength [dict keys [dict get $plan gates]]]"
+puts $summary "ties_added $ties"
+puts $summary "gates_removed $removed"
+puts $summary "inputs_moved $rewired"
+puts $summary "fill_removed $fill"
+puts $summary "nets_changed [llength $changed]"
+puts $summary "nets_routed [llength $ripped]"
+close $summary
+set listing [open $report_dir/eco_removed.txt w]
+puts $listing [join $removed_names \n]
+close $listing
+write_db $::env(ECO_BUILD)/6_3_hold.odb
