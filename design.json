@@ -77,7 +77,8 @@
    "+test=reset_core",
    "+test=reset_apb",
    "+test=test_mode",
-   "+test=review"
+   "+test=review",
+   "+test=ratio"
   ]
  },
  "spec": "doc/interface.rst",

@@ -52,6 +52,17 @@ module aurichalcite_sr_tb;
   localparam int MUST_REFUSE = 1;
   localparam int EITHER = 2;
 
+  // Core reset edges: G3 and G4, E5, R (the core's ready flag is held low for READY_DELAY cycles from E5),
+  // and the first served edge from R and Q5
+  localparam int ACTS_AT_G = 3;
+  localparam int ACTS_LATE = 1;
+  localparam int LEAVES_AT_E = 5;
+  localparam int READY_DELAY = 31;
+  localparam int SERVED_AFTER_E = 3;
+  localparam int SERVED_AT_Q = 5;
+  localparam int SERVED_LATE = 1;
+  localparam int SERVED_EARLY = 1;
+
   // Device under test
   logic clk;
   logic rst_n;
@@ -135,7 +146,11 @@ module aurichalcite_sr_tb;
 
   event error_event;
 
+  string error_scope = "";
+  int error_limit = ERROR_LIMIT;
+
   function automatic void error(input string message);
+    if (error_scope != "") message = {error_scope, ": ", message};
     error_text.push_back(message);
     error_posted++;
     -> error_event;
@@ -156,7 +171,7 @@ module aurichalcite_sr_tb;
         if (error_count == 1) first_error = message;
         if (!finished) $display("ERROR at %0.3f ns: %s", $realtime, message);
       end
-      if (error_count >= ERROR_LIMIT || fatal_posted) begin
+      if (error_count >= error_limit || fatal_posted) begin
         finish_fail();
         break;
       end
@@ -222,11 +237,19 @@ module aurichalcite_sr_tb;
 
   // Hold pclk still in test mode
   initial begin
+    int phase_taken;
+    int stretch;
     pclk = 1'b0;
     wait (clocks_on && !apb_on_clk);
     #(pclk_phase_ps / 1000.0);
+    phase_taken = pclk_phase_ps;
     forever begin
-      #((PCLK_PS / 2 - PCLK_LEAD_PS) / 1000.0);
+      // Take a new phase by lengthening one low phase, so that no pclk cycle is ever short. The stretch is
+      // worked out in a statement of its own, because inside the delay expression the simulator took the
+      // difference as unsigned.
+      stretch = ((pclk_phase_ps - phase_taken) % PCLK_PS + PCLK_PS) % PCLK_PS;
+      phase_taken = pclk_phase_ps;
+      #((PCLK_PS / 2 - PCLK_LEAD_PS + stretch) / 1000.0);
       sample_apb();
       #(PCLK_LEAD_PS / 1000.0);
       pclk = 1'b1;
@@ -297,7 +320,7 @@ module aurichalcite_sr_tb;
     // Expect blocks up to F2 and maybe at F3, because the reset acts at F3 or F4, or at F1 in test mode.
     // A block of F3 that did not leave is still queued at F4 and goes with the flush there.
     if (clk_edge == core_fall_edge + (apb_on_clk ? 1 : 4)) flush_scoreboard();
-    if (rst_n && clk_edge == core_rise_edge + 5) begin
+    if (rst_n && clk_edge == core_rise_edge + LEAVES_AT_E + READY_DELAY) begin
       e5_time = $realtime;
       e5_coincident = (pclk_edge > 0 && pclk_edge_time == $realtime);
       pclk_counting = 1;
@@ -309,9 +332,9 @@ module aurichalcite_sr_tb;
     if (rst_n && pclk_counting && $realtime == e5_time) e5_coincident = 1;
     if (rst_n && pclk_counting && $realtime > e5_time) begin
       pedges_after_e5++;
-      if (pedges_after_e5 == 3) begin
+      if (pedges_after_e5 == SERVED_AFTER_E) begin
         ready_pedge = pclk_edge;
-        first_pedge = ready_pedge > core_rise_pedge + 5 ? ready_pedge : core_rise_pedge + 5;
+        first_pedge = ready_pedge > core_rise_pedge + SERVED_AT_Q ? ready_pedge : core_rise_pedge + SERVED_AT_Q;
         first_known = 1;
         pclk_counting = 0;
       end
@@ -687,6 +710,7 @@ module aurichalcite_sr_tb;
   longint xfer_done_cedge = 0;
   realtime xfer_done_time = 0.0;
   longint apb_count = 0;
+  bit hang_fatal = 1;
 
   function automatic void apb_idle_bus();
     psel = 1'b0;
@@ -768,8 +792,10 @@ module aurichalcite_sr_tb;
           break;
         end
         waited++;
+        // A run that recovers from a hang gives the transfer up and goes on
         if (waited > APB_TIMEOUT) begin
-          fatal($sformatf("APB transfer to %04h hangs (no pready after %0d cycles)", r.addr, waited));
+          if (hang_fatal) fatal($sformatf("APB transfer to %04h hangs (no pready after %0d cycles)", r.addr, waited));
+          else error($sformatf("APB transfer to %04h hangs (no pready after %0d cycles)", r.addr, waited));
           break;
         end
       end
@@ -1795,17 +1821,19 @@ module aurichalcite_sr_tb;
 
   function automatic int core_class();
     longint setup = taken_pedge();
-    longint g3 = core_fall_pedge + 3;
+    longint g3 = core_fall_pedge + ACTS_AT_G;
     if (core_fall_time < 0.0 || core_fall_time >= xfer_done_time) return MUST_SERVE;
 
     // the APB side acts on the reset from G3, or from G4 where its synchronizer resolves late
-    if (setup <= g3) return xfer_done_pedge <= g3 + 1 ? EITHER : MUST_REFUSE;
+    if (setup <= g3) return xfer_done_pedge <= g3 + ACTS_LATE ? EITHER : MUST_REFUSE;
+
     if (!first_known) return MUST_REFUSE;
 
     // a pclk edge on E5 itself may already take core_ready, unless Q5 is the later bound
-    if (setup == first_pedge - 1 && e5_coincident && ready_pedge > core_rise_pedge + 5) return EITHER;
+    if (setup >= first_pedge - SERVED_EARLY && setup < first_pedge && e5_coincident
+        && ready_pedge > core_rise_pedge + SERVED_AT_Q) return EITHER;
     if (setup < first_pedge) return MUST_REFUSE;
-    if (setup <= first_pedge + 1) return EITHER;
+    if (setup <= first_pedge + SERVED_LATE) return EITHER;
     return MUST_SERVE;
   endfunction
 
@@ -1821,6 +1849,9 @@ module aurichalcite_sr_tb;
     return "not reached";
   endfunction
 
+  // Fewest pclk edges from the taking of a read to its completion, as measured from an idle bus, or 0 for no check
+  longint fastest_answer = 0;
+
   function automatic void judge_core(input logic err, input string what);
     int c = core_class();
     longint setup = taken_pedge();
@@ -1828,22 +1859,32 @@ module aurichalcite_sr_tb;
     class_count[c]++;
     if (err) refused_count++;
     if (c == EITHER && !err) either_served++;
-    if (c == EITHER && first_known && setup == first_pedge - 1 && !err) early_served++;
-    if (c == EITHER && first_known && setup == first_pedge + 1 && err) late_refused++;
+    if (c == EITHER && first_known && !err && setup >= first_pedge - SERVED_EARLY && setup < first_pedge) early_served++;
+    if (c == EITHER && first_known && err && setup > first_pedge && setup <= first_pedge + SERVED_LATE) late_refused++;
     if (c == MUST_SERVE && err)
       error($sformatf("%s refused: taken at pclk edge %0d, first edge to be served %0s", what, setup, first_name()));
     if (c == MUST_REFUSE && !err)
       error($sformatf("%s served during or too soon after a core reset: taken at pclk edge %0d, done at %0d, G3 %0d, first edge to be served %0s",
-                      what, setup, xfer_done_pedge, core_fall_pedge + 3, first_name()));
+                      what, setup, xfer_done_pedge, core_fall_pedge + ACTS_AT_G, first_name()));
+
+    // A response sooner than the core can give one belongs to another transfer
+    if (!err && fastest_answer > 0 && xfer_done_pedge - setup < fastest_answer)
+      error($sformatf("%s served %0d pclk edges after it was taken, fewer than the %0d of any read from an idle bus",
+                      what, xfer_done_pedge - setup, fastest_answer));
 
     // A transfer that starts while the core is down is refused in its first access cycle
-    if (err && core_fall_time >= 0.0 && core_fall_time < xfer_done_time && setup > core_fall_pedge + 3
-        && (!first_known || setup <= first_pedge + 1)) begin
+    if (err && core_fall_time >= 0.0 && core_fall_time < xfer_done_time && setup > core_fall_pedge + ACTS_AT_G
+        && (!first_known || setup <= first_pedge + SERVED_LATE)) begin
       refused_down_count++;
       if (waits != 0)
         error($sformatf("%s: pslverr after %0d wait states with the core down at pclk edge %0d, expected none",
                         what, waits, setup));
     end
+  endfunction
+
+  // Back-to-back refused transfers take two pclk edges each, and must outlast the ready flag's hold-off
+  function automatic int retry_limit();
+    return 64 + (READY_DELAY + LEAVES_AT_E + 4) * clk_period_ps / (2 * PCLK_PS);
   endfunction
 
   // Back-to-back reads from the first cycle after release until one is served
@@ -1855,7 +1896,7 @@ module aurichalcite_sr_tb;
       apb(0, addr, '0, 4'h0, -1, 0, data, err, dropped);
       judge_core(err, $sformatf("read of %04h after a core reset", addr));
       tries++;
-    end while ((err || !rst_n || !first_known || taken_pedge() <= first_pedge) && tries < 64 && !finished);
+    end while ((err || !rst_n || !first_known || taken_pedge() <= first_pedge) && tries < retry_limit() && !finished);
     if (err) error("no access served after a core reset");
   endtask
 
@@ -1934,7 +1975,7 @@ module aurichalcite_sr_tb;
     if (!err && kind == 1 && rdata != old_x) error($sformatf("%s returned %08h, expected %08h", what, rdata, old_x));
 
     // back-to-back reads until one is served after the reset
-    while (!settled && tries < 64 && !finished) begin
+    while (!settled && tries < retry_limit() && !finished) begin
       apb(0, addr_x, '0, 4'h0, -1, 0, rdata, err, dropped);
       judge_core(err, $sformatf("read back after %s", what));
       if (!err) begin
@@ -1975,6 +2016,8 @@ module aurichalcite_sr_tb;
     realtime lead = 0.35 + 0.6 * (iteration % 8);
     realtime widths [4] = '{0.14, 0.45, 0.88, 3.1};
     logic [15:0] addr;
+    logic [15:0] other;
+    logic [15:0] read_addr;
     logic [31:0] rdata;
     logic err;
     bit dropped;
@@ -1984,6 +2027,12 @@ module aurichalcite_sr_tb;
 
     if (iteration % 2 == 0) addr = node_addr(iteration % trees, (iteration * 7) % 63);
     else addr = leaf_addr(iteration % trees, (iteration * 5) % 64, iteration % 8);
+
+    // Alternate with an entry of the other table, so that a read completed with the response of the read
+    // before it shows as wrong data
+    if (iteration % 2 == 0) other = leaf_addr((iteration + 1) % trees, (iteration * 3) % 64, (iteration + 3) % 8);
+    else other = node_addr((iteration + 1) % trees, (iteration * 11) % 63);
+    read_addr = addr;
     pulse_width = widths[(iteration / 8) % 4];
     pulse_at = first_time - lead;
     what = $sformatf("read of %04h from pclk edge %0d after a %0.2f ns reset", addr, delay + 1, pulse_width);
@@ -1997,12 +2046,14 @@ module aurichalcite_sr_tb;
     else if (core_rise_time > core_fall_time && core_rise_time < first_time) short_pulses_over++;
     while (!finished) begin
       judge_core(err, what);
-      if (!err && rdata != shadow_value(addr)) error($sformatf("%s gave %08h, expected %08h", what, rdata, shadow_value(addr)));
+      if (!err && rdata != shadow_value(read_addr))
+        error($sformatf("%s gave %08h, expected %08h", what, rdata, shadow_value(read_addr)));
       settled = !err && pulse_done && rst_n && first_known && taken_pedge() > first_pedge;
       tries++;
-      if (settled || tries >= 64) break;
-      apb(0, addr, '0, 4'h0, -1, 0, rdata, err, dropped);
-      what = $sformatf("read back of %04h after a %0.2f ns reset", addr, pulse_width);
+      if (settled || tries >= retry_limit()) break;
+      read_addr = tries % 2 == 1 ? other : addr;
+      apb(0, read_addr, '0, 4'h0, -1, 0, rdata, err, dropped);
+      what = $sformatf("read back of %04h after a %0.2f ns reset", read_addr, pulse_width);
     end
     if (!settled) error($sformatf("no access served after %s", what));
     wait (pulse_done);
@@ -2145,13 +2196,16 @@ module aurichalcite_sr_tb;
   int apb_reset_completions = 0;
   longint shortest_read = NEVER;
   longint longest_read = 0;
+  real apb_reset_span_ns = 28.0;
+  bit answer_wait = 0;
 
   // Time reads that start from an idle bus with the handshake settled, as the first one after an APB reset does
-  task automatic time_idle_reads();
+  task automatic time_idle_reads(input int count, input int gap, input int steps);
     logic [15:0] addr;
     longint time_taken;
-    for (int i = 0; i < 24 && !finished; i++) begin
-      wait_clk(24 + i);
+    for (int i = 0; i < count && !finished; i++) begin
+      wait_clk(gap + i % 24);
+      repeat (i % steps) @(posedge pclk);
       if (i % 3 == 0) addr = ID_ADDR;
       else if (i % 3 == 1) addr = node_addr(i % trees, i);
       else addr = leaf_addr(i % trees, i, i % 8);
@@ -2170,6 +2224,7 @@ module aurichalcite_sr_tb;
                                 output logic [31:0] read_data, output bit first_completed);
     realtime fall;
     longint release_pedge;
+    longint latest;
     int setup_index;
     side_write = first_write;
     side_addr = first_addr;
@@ -2179,7 +2234,7 @@ module aurichalcite_sr_tb;
     xfer_setup_seen = 0;
     side_transfer();
     wait (xfer_setup_seen);
-    fall = clear_of_edges($realtime + 0.3 + ((iteration * 3137) % 28000) / 1000.0);
+    fall = clear_of_edges($realtime + 0.3 + ((iteration * 3137) % $rtoi(apb_reset_span_ns * 1000.0)) / 1000.0);
     #(fall - $realtime);
     first_completed = side_done;
     if (!side_done) apb_reset_interrupts++;
@@ -2205,9 +2260,16 @@ module aurichalcite_sr_tb;
     presetn = 1'b1;
     wait (side_done);
     if (side_err) error($sformatf("read of %04h set up at P%0d after an APB reset refused", read_addr, setup_index));
-    if (xfer_done_pedge < release_pedge + 5 + shortest_read || xfer_done_pedge > release_pedge + 5 + longest_read)
+
+    // On a slow clk the core may still be answering the request held over the reset at P5. Its answer
+    // ends at the latest one idle read after the APB side took the reset, and its acknowledge falls
+    // two or three edges of each clock later. The read waits for both.
+    latest = release_pedge + 5;
+    if (answer_wait && apb_fall_edge + 3 + longest_read + 3 + (3 * clk_period_ps + PCLK_PS - 1) / PCLK_PS > latest)
+      latest = apb_fall_edge + 3 + longest_read + 3 + (3 * clk_period_ps + PCLK_PS - 1) / PCLK_PS;
+    if (xfer_done_pedge < release_pedge + 5 + shortest_read || xfer_done_pedge > latest + longest_read)
       error($sformatf("read set up at P%0d completed at pclk edge %0d, not %0d to %0d edges after P5 %0d", setup_index,
-                      xfer_done_pedge, shortest_read, longest_read, release_pedge + 5));
+                      xfer_done_pedge, shortest_read, latest + longest_read - release_pedge - 5, release_pedge + 5));
     read_data = side_rdata;
   endtask
 
@@ -2226,7 +2288,7 @@ module aurichalcite_sr_tb;
     load_case("workload");
     load_tables();
     apb_read(ID_ADDR, id);
-    time_idle_reads();
+    time_idle_reads(24, 24, 1);
 
     // Drop table writes with an APB reset while idle
     note("APB reset during table writes");
@@ -2352,7 +2414,7 @@ module aurichalcite_sr_tb;
     push_derived(1);
 
     // Registers after the reset
-    wait_clk(16);
+    wait_clk(16 + READY_DELAY);
     apb_read(ID_ADDR, id);
     check_id(id);
     latency = xfer_done_pedge - xfer_setup_pedge;
@@ -2384,6 +2446,482 @@ module aurichalcite_sr_tb;
     load_case("extremes");
     load_tables();
     replay(40, 1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ratio: core and APB resets with clk swept against pclk
+  localparam int RATIO_PHASES = 6;
+  localparam int RATIO_CASES = 24;
+  localparam int RATIO_TRIES = 200;
+  localparam int RATIO_MAX_PERIODS = 16;
+
+  // Reset kinds
+  localparam int RESET_CLK_SHORT = 0;
+  localparam int RESET_PCLK_SHORT = 1;
+  localparam int RESET_LONG = 2;
+  localparam int RESET_APB = 3;
+  localparam int RESET_BOTH = 4;
+  localparam int RESET_IDLE = 5;
+  localparam int RESET_KINDS = 6;
+
+  // Access kinds
+  localparam int ACCESS_NODE_WRITE = 0;
+  localparam int ACCESS_LEAF_WRITE = 1;
+  localparam int ACCESS_LEAF_READ = 2;
+  localparam int ACCESS_REGISTER_READ = 3;
+
+  int ratio_periods[$] = '{941, 1200, 1500, 2200, 2500, 2800, 4000, 5000, 7500, 20000, 41667};
+  string reset_names [RESET_KINDS] = '{"core reset under one clk cycle", "core reset under one pclk cycle",
+                                       "core reset of several cycles", "APB reset", "core and APB reset",
+                                       "core reset with the bus idle"};
+  string access_names [4] = '{"node write", "leaf write", "leaf read", "register read"};
+  int ratio_index = 0;
+  int ratio_phase = 0;
+  int ratio_cases [RATIO_MAX_PERIODS][RESET_KINDS];
+  int ratio_failed [RATIO_MAX_PERIODS][RESET_KINDS];
+  int failed_cases = 0;
+  logic [15:0] touched[$];
+  logic [31:0] id_value = '0;
+
+  function automatic real spread(input int i, input real step);
+    real x = i * step;
+    return x - $floor(x);
+  endfunction
+
+  function automatic int common_divisor(input int a, input int b);
+    int r;
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  function automatic logic [31:0] register_value(input logic [15:0] addr);
+    if (addr == ID_ADDR) return id_value;
+    if (addr == LINES_ADDR) return shadow_lines;
+    return shadow_ctrl;
+  endfunction
+
+  // Offset of the last pclk edge from the clk edge before it
+  function automatic int pclk_offset_ps();
+    int d = $rtoi((pclk_edge_time - clk_edge_time) * 1000.0 + 0.5);
+    return ((d % clk_period_ps) + clk_period_ps) % clk_period_ps;
+  endfunction
+
+  // Set the clk period, then move pclk to the phase's offset from clk at a quiet moment
+  task automatic ratio_clocks(input int period_ps, input int phase);
+    int divisor = common_divisor(period_ps, PCLK_PS);
+    int target;
+    int shift = 0;
+    int offset;
+    @(posedge clk);
+    clk_period_ps = period_ps;
+    clk_high_ps = period_ps / 2;
+    wait_clk(3);
+    @(posedge pclk);
+
+    // Ratios with a common step of at least 100 ps repeat their offsets, so place them inside the step.
+    // Other ratios drift through every offset, and each phase only moves pclk on.
+    if (divisor >= 100) begin
+      target = ((2 * phase + 1) * divisor) / (2 * RATIO_PHASES);
+      shift = ((target - pclk_offset_ps() % divisor) % divisor + divisor) % divisor;
+    end else if (phase > 0) begin
+      shift = 1370;
+    end
+    pclk_phase_ps = (pclk_phase_ps + shift) % PCLK_PS;
+    repeat (3) @(posedge pclk);
+    wait_clk(3);
+    @(posedge pclk);
+    offset = pclk_offset_ps();
+    if (divisor >= 100) note($sformatf("clk %0d ps phase %0d: pclk edges %0d ps after clk edges, modulo %0d ps", period_ps,
+                                       phase, offset % divisor, divisor));
+    else note($sformatf("clk %0d ps phase %0d: pclk edges drift against clk, now %0d ps after a clk edge", period_ps, phase,
+                        offset));
+  endtask
+
+  // Pick the target of a case, a neighbour, and a probe whose value differs from both of the target's
+  task automatic pick_target(input int access, input int iteration, output logic [15:0] addr_x, output logic [15:0] addr_y,
+                             output logic [31:0] old_x, output logic [31:0] new_x, output logic [15:0] probe,
+                             output logic [31:0] probe_value);
+    int t = $urandom_range(trees - 1, 0);
+    int n = $urandom_range(62, 0);
+    int l = $urandom_range(63, 0);
+    int w = $urandom_range(7, 0);
+    case (access)
+      ACCESS_NODE_WRITE: begin
+        addr_x = node_addr(t, n);
+        addr_y = node_addr(t, (n + 1) % 63);
+        new_x = $urandom() & NODE_MASK;
+      end
+      ACCESS_REGISTER_READ: begin
+        addr_x = iteration % 2 == 0 ? ID_ADDR : LINES_ADDR;
+        addr_y = addr_x;
+        new_x = '0;
+      end
+      default: begin
+        addr_x = leaf_addr(t, l, w);
+        addr_y = leaf_addr(t, l, (w + 1) % 8);
+        new_x = $urandom();
+      end
+    endcase
+    if (access == ACCESS_REGISTER_READ) old_x = register_value(addr_x);
+    else old_x = shadow_value(addr_x);
+    probe = ID_ADDR;
+    probe_value = id_value;
+
+    // read a leaf word of another tree after a register read
+    if (access == ACCESS_REGISTER_READ) begin
+      for (int k = 0; k < 64; k++) begin
+        probe = leaf_addr((t + 1) % trees, (l + k) % 64, w);
+        probe_value = shadow_value(probe);
+        if (probe_value != old_x && probe_value != '0) break;
+      end
+    end else begin
+      touched.push_back(addr_x);
+      touched.push_back(addr_y);
+    end
+    if (new_x == old_x || new_x == probe_value || new_x == '0) new_x = new_x ^ 32'h0000_0A05;
+  endtask
+
+  // Edges from the end of a transfer to a setup edge at which its acknowledge has surely gone
+  function automatic int quiet_edges();
+    return 3 + (4 * clk_period_ps) / PCLK_PS;
+  endfunction
+
+  // Read the probe and judge it against the reset edges
+  task automatic probe_read(input logic [15:0] probe, input logic [31:0] want, input logic [31:0] earlier,
+                            input bit after_read, output bit settled);
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    string what = $sformatf("read of %04h", probe);
+    apb(0, probe, '0, 4'h0, -1, 0, rdata, err, dropped);
+    judge_core(err, what);
+    if (!err && rdata != want) begin
+      if (after_read && rdata == earlier)
+        error($sformatf("%s gave %08h, the interrupted read's data, expected %08h", what, rdata, want));
+      else error($sformatf("%s gave %08h, expected %08h", what, rdata, want));
+    end
+    settled = !err && pulse_done && rst_n && presetn && first_known && taken_pedge() > first_pedge;
+  endtask
+
+  // Read back the target and its neighbour, then load both from the case again
+  task automatic target_after(input int access, input logic [15:0] addr_x, input logic [15:0] addr_y,
+                              input logic [31:0] old_x, input logic [31:0] new_x, input bit may_be_old,
+                              input bit may_be_new);
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    if (access == ACCESS_REGISTER_READ) begin
+      apb_check(addr_x, register_value(addr_x), '1);
+      return;
+    end
+    apb(0, addr_x, '0, 4'h0, -1, 0, rdata, err, dropped);
+    judge_core(err, $sformatf("read back of %04h", addr_x));
+    if (!err && !((may_be_old && rdata == old_x) || (may_be_new && rdata == new_x)))
+      error($sformatf("read back of %04h gave %08h (old %08h allowed %0d, new %08h allowed %0d)", addr_x, rdata, old_x,
+                      may_be_old, new_x, may_be_new));
+    if (!err) set_shadow(addr_x, rdata);
+    check_shadow(addr_y);
+    restore_entry(addr_x);
+    restore_entry(addr_y);
+    check_shadow(addr_x);
+    void'(touched.pop_back());
+    void'(touched.pop_back());
+  endtask
+
+  // A core reset during a transfer, then probe reads back to back until one is served after the first served edge
+  task automatic ratio_core_case(input int iteration, input int access, input realtime width, input realtime offset);
+    logic [15:0] addr_x;
+    logic [15:0] addr_y;
+    logic [15:0] probe;
+    logic [31:0] old_x;
+    logic [31:0] new_x;
+    logic [31:0] probe_value;
+    logic [31:0] rdata;
+    logic err;
+    bit dropped;
+    bit write = access == ACCESS_NODE_WRITE || access == ACCESS_LEAF_WRITE;
+    bit may_be_old = 1;
+    bit settled = 0;
+    int tries = 0;
+    longint setup_at;
+    pick_target(access, iteration, addr_x, addr_y, old_x, new_x, probe, probe_value);
+    if (access == ACCESS_NODE_WRITE) apb_write(addr_y, $urandom() & NODE_MASK, 4'hF);
+    else if (access != ACCESS_REGISTER_READ) apb_write(addr_y, $urandom(), 4'hF);
+
+    // interrupted transfer, set up at a known edge once the last acknowledge has gone, so that the reset
+    // can also fall in the two cycles before the request rises
+    setup_at = apb_edge + quiet_edges();
+    pulse_at = apb_edge_time + (setup_at - apb_edge) * PCLK_PS / 1000.0 + offset;
+    pulse_width = width;
+    pulse_done = 0;
+    pulse_request = 1;
+    apb(write, addr_x, new_x, 4'hF, setup_at, 0, rdata, err, dropped);
+    judge_core(err, $sformatf("%s of %04h", access_names[access], addr_x));
+    if (!err && !write && rdata != old_x)
+      error($sformatf("interrupted read of %04h gave %08h, expected %08h", addr_x, rdata, old_x));
+    if (!err && write) may_be_old = 0;
+
+    // probe reads from the next cycle on
+    while (!settled && tries < RATIO_TRIES && !finished) begin
+      probe_read(probe, probe_value, old_x, !write, settled);
+      tries++;
+    end
+    if (!settled) error($sformatf("no read of %04h served after the reset", probe));
+    wait (pulse_done);
+    target_after(access, addr_x, addr_y, old_x, new_x, may_be_old, write);
+  endtask
+
+  // Both resets at once during a transfer, with the first probe read set up at P0 to P5
+  task automatic ratio_both_case(input int iteration, input int access, input realtime width, input realtime offset);
+    logic [15:0] addr_x;
+    logic [15:0] addr_y;
+    logic [15:0] probe;
+    logic [31:0] old_x;
+    logic [31:0] new_x;
+    logic [31:0] probe_value;
+    realtime fall;
+    longint release_pedge;
+    bit write = access == ACCESS_NODE_WRITE || access == ACCESS_LEAF_WRITE;
+    bit may_be_old = 1;
+    bit settled = 0;
+    int tries = 0;
+    pick_target(access, iteration, addr_x, addr_y, old_x, new_x, probe, probe_value);
+    if (access == ACCESS_NODE_WRITE) apb_write(addr_y, $urandom() & NODE_MASK, 4'hF);
+    else if (access != ACCESS_REGISTER_READ) apb_write(addr_y, $urandom(), 4'hF);
+
+    // interrupted transfer, dropped once the APB side takes its reset
+    side_write = write;
+    side_addr = addr_x;
+    side_data = new_x;
+    side_setup_at = apb_edge + quiet_edges();
+    side_abortable = 1;
+    fall = clear_of_edges(apb_edge_time + (side_setup_at - apb_edge) * PCLK_PS / 1000.0 + offset);
+    side_transfer();
+    pulse_at = fall;
+    pulse_width = width;
+    pulse_done = 0;
+    pulse_request = 1;
+    #(fall - $realtime);
+    presetn = 1'b0;
+    wait (side_done);
+    if (!side_dropped) begin
+      judge_core(side_err, $sformatf("%s of %04h", access_names[access], addr_x));
+      if (!side_err && !write && side_rdata != old_x)
+        error($sformatf("interrupted read of %04h gave %08h, expected %08h", addr_x, side_rdata, old_x));
+      if (!side_err && write) may_be_old = 0;
+    end
+
+    // release presetn two to five pclk edges later, with a probe read set up at P0 to P5
+    release_pedge = pclk_edge + 2 + iteration % 4;
+    side_write = 0;
+    side_addr = probe;
+    side_data = '0;
+    side_setup_at = release_pedge + iteration % 6;
+    side_abortable = 0;
+    side_transfer();
+    while (pclk_edge < release_pedge) @(posedge pclk);
+    #(1.3 + (iteration % 7) * 0.41);
+    presetn = 1'b1;
+    wait (side_done);
+    judge_core(side_err, $sformatf("read of %04h set up at P%0d", probe, iteration % 6));
+    if (!side_err && side_rdata != probe_value)
+      error($sformatf("read of %04h set up at P%0d gave %08h, expected %08h%s", probe, iteration % 6, side_rdata, probe_value,
+                      !write && side_rdata == old_x ? ", the interrupted read's data" : ""));
+    settled = !side_err && pulse_done && rst_n && first_known && taken_pedge() > first_pedge;
+
+    // probe reads until one is served after the first served edge
+    while (!settled && tries < RATIO_TRIES && !finished) begin
+      probe_read(probe, probe_value, old_x, !write, settled);
+      tries++;
+    end
+    if (!settled) error($sformatf("no read of %04h served after the resets", probe));
+    wait (pulse_done);
+    target_after(access, addr_x, addr_y, old_x, new_x, may_be_old, write);
+  endtask
+
+  // An APB reset alone during a transfer, with the first read set up at P0 to P5
+  task automatic ratio_apb_case(input int iteration, input int access);
+    logic [15:0] addr_x;
+    logic [15:0] addr_y;
+    logic [15:0] probe;
+    logic [31:0] old_x;
+    logic [31:0] new_x;
+    logic [31:0] probe_value;
+    logic [31:0] data;
+    bit write = access == ACCESS_NODE_WRITE || access == ACCESS_LEAF_WRITE;
+    bit completed;
+    bit settled;
+    pick_target(access, iteration, addr_x, addr_y, old_x, new_x, probe, probe_value);
+    if (access == ACCESS_NODE_WRITE) apb_write(addr_y, $urandom() & NODE_MASK, 4'hF);
+    else if (access != ACCESS_REGISTER_READ) apb_write(addr_y, $urandom(), 4'hF);
+    apb_reset_case(iteration, addr_x, write, new_x, write ? addr_x : probe, data, completed);
+    if (write) begin
+      if (!(data == new_x || (!completed && data == old_x)))
+        error($sformatf("%04h reads %08h after an APB reset, old %08h new %08h", addr_x, data, old_x, new_x));
+      set_shadow(addr_x, data);
+    end else if (data != probe_value) begin
+      error($sformatf("read of %04h after an APB reset gave %08h, expected %08h%s", probe, data, probe_value,
+                      data == old_x ? ", the interrupted read's data" : ""));
+    end
+
+    // a second read, which a late acknowledge would complete with the first one's data
+    probe_read(probe, probe_value, old_x, !write, settled);
+    target_after(access, addr_x, addr_y, write ? data : old_x, write ? data : new_x, 1, write);
+  endtask
+
+  // Both resets held for four cycles of each clock, then every entry of the case loaded again
+  task automatic ratio_recover();
+    realtime slower = clk_period_ps > PCLK_PS ? clk_period_ps / 1000.0 : PCLK_PS / 1000.0;
+    logic [15:0] addr;
+    wait_clk(2);
+    #(clear_of_edges($realtime + 0.2) - $realtime);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(4.0 * slower + 1.0);
+    #(clear_of_edges($realtime) - $realtime);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    wait_clk(12 + READY_DELAY);
+    repeat (12) @(posedge pclk);
+    apb_check(ID_ADDR, id_value, '1);
+    while (touched.size() > 0) begin
+      addr = touched.pop_front();
+      restore_entry(addr);
+      check_shadow(addr);
+    end
+  endtask
+
+  int idle_iteration = 0;
+
+  task automatic ratio_case(input int number, input int iteration);
+    realtime period = clk_period_ps / 1000.0;
+    realtime pclk_period = PCLK_PS / 1000.0;
+    realtime slower = clk_period_ps > PCLK_PS ? period : pclk_period;
+    realtime span = 3.0 * period + 4.0 * pclk_period;
+    realtime offset = 0.2 - 2.0 * pclk_period + spread(iteration, 0.7548776662) * (span + 2.0 * pclk_period);
+    realtime under_pclk = 0.2 + 4.6 * spread(iteration, 0.6180339887);
+    realtime several = (2.0 + 2.0 * spread(iteration, 0.6180339887)) * slower;
+    realtime width = 0.0;
+    int kind;
+    int access = 0;
+    int errors_before = error_posted;
+    string head = $sformatf("clk %0d ps phase %0d", clk_period_ps, ratio_phase);
+    string label;
+
+    // twelve core resets, two APB resets, two of both, eight with the bus idle
+    if (number < 12) begin
+      kind = number / 4;
+      access = number % 4;
+    end else if (number < 14) begin
+      kind = RESET_APB;
+      access = (number + 2 * ratio_phase) % 4;
+    end else if (number < 16) begin
+      kind = RESET_BOTH;
+      access = (number + 2 * ratio_phase + 1) % 4;
+    end else begin
+      kind = RESET_IDLE;
+    end
+
+    // Place every other short reset in the two pclk cycles before the setup edge, so that the request rises
+    // at G1 or G2, the last edges before the APB side acts on the reset
+    if (kind <= RESET_PCLK_SHORT && iteration % 2 == 0)
+      offset = 0.2 - 2.0 * pclk_period + spread(iteration, 0.7548776662) * (2.0 * pclk_period - 0.4);
+
+    case (kind)
+      RESET_CLK_SHORT: width = (0.1 + 0.8 * spread(iteration, 0.6180339887)) * period;
+      RESET_PCLK_SHORT: width = under_pclk;
+      RESET_LONG: width = several;
+      RESET_BOTH: width = number == 14 ? under_pclk : several;
+      default: width = 0.0;
+    endcase
+    if (kind == RESET_APB) label = $sformatf("%s: %s during a %s", head, reset_names[kind], access_names[access]);
+    else if (kind == RESET_IDLE) label = $sformatf("%s: %s", head, reset_names[kind]);
+    else label = $sformatf("%s: %s (%0.2f ns, %0.2f clk) at %0.2f ns from the setup edge of a %s", head,
+                           reset_names[kind], width, width / period, offset, access_names[access]);
+    error_scope = label;
+    touched.delete();
+
+    case (kind)
+      RESET_APB: ratio_apb_case(iteration, access);
+      RESET_BOTH: ratio_both_case(iteration, access, width, offset);
+      RESET_IDLE: begin
+        short_pulse_access(idle_iteration);
+        idle_iteration++;
+      end
+      default: ratio_core_case(iteration, access, width, offset);
+    endcase
+    error_scope = "";
+    ratio_cases[ratio_index][kind]++;
+
+    // Reset both sides after a failed case, so that the next case starts from a settled handshake
+    if (error_posted > errors_before && !finished) begin
+      ratio_failed[ratio_index][kind]++;
+      failed_cases++;
+      note($sformatf("FAILED %s: %0d errors", label, error_posted - errors_before));
+      error_scope = {label, ", recovery"};
+      ratio_recover();
+      error_scope = "";
+    end
+  endtask
+
+  task automatic test_ratio();
+    int iteration = 0;
+    int failed;
+    int cases;
+    string line;
+    noise_on = 1;
+    load_case("workload");
+    load_tables();
+    apb_read(ID_ADDR, id_value);
+    error_limit = 4000;
+    hang_fatal = 0;
+    answer_wait = 1;
+
+    foreach (ratio_periods[p]) begin
+      ratio_index = p;
+      for (int phase = 0; phase < RATIO_PHASES && !finished; phase++) begin
+        ratio_phase = phase;
+        ratio_clocks(ratio_periods[p], phase);
+        shortest_read = NEVER;
+        longest_read = 0;
+        fastest_answer = 0;
+        time_idle_reads(24, 3, 5);
+        time_idle_reads(24, 4, 7);
+        fastest_answer = shortest_read;
+        apb_reset_span_ns = 3.0 * clk_period_ps / 1000.0 + 4.0 * PCLK_PS / 1000.0;
+        for (int number = 0; number < RATIO_CASES && !finished; number++) begin
+          ratio_case(number, iteration);
+          iteration++;
+        end
+      end
+      failed = 0;
+      cases = 0;
+      for (int k = 0; k < RESET_KINDS; k++) begin
+        failed += ratio_failed[p][k];
+        cases += ratio_cases[p][k];
+      end
+      note($sformatf("clk %0d ps: %0d of %0d cases failed", ratio_periods[p], failed, cases));
+    end
+
+    // Return to the specified clock and read back every node record and a sample of leaf words
+    answer_wait = 0;
+    fastest_answer = 0;
+    ratio_clocks(941, 0);
+    check_all_nodes();
+    spot_check(16);
+
+    // Failed cases per period and reset kind
+    note("failed cases per period: core under clk, core under pclk, core several cycles, APB, both, bus idle");
+    foreach (ratio_periods[p]) begin
+      line = $sformatf("clk %5d ps:", ratio_periods[p]);
+      for (int k = 0; k < RESET_KINDS; k++) line = {line, $sformatf(" %0d/%0d", ratio_failed[p][k], ratio_cases[p][k])};
+      note(line);
+    end
+    note($sformatf("%0d failed cases in all", failed_cases));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2484,6 +3022,14 @@ module aurichalcite_sr_tb;
   end
 
   initial begin
+    @(test_start);
+    if (test_id == 12) begin
+      test_ratio();
+      test_done = 1;
+    end
+  end
+
+  initial begin
     string name;
     int id = 0;
     if (!$value$plusargs("test=%s", name)) name = "workload";
@@ -2500,9 +3046,10 @@ module aurichalcite_sr_tb;
       "reset_apb": id = 9;
       "test_mode": id = 10;
       "review": id = 11;
+      "ratio": id = 12;
       default: fatal($sformatf("unknown test %s", name));
     endcase
-    watchdog_ns = 900000.0;
+    watchdog_ns = id == 12 ? 6000000.0 : 900000.0;
     apb_on_clk = id == 10;
     if (id == 10) start_bench();
     else if (id != 0) bring_up();
