@@ -45,6 +45,7 @@ module sr_apb_slave (
   logic        ack_synced;
   logic        core_ready_synced;
   logic        core_alive;
+  logic        core_reset_seen;
   logic        core_up;
   logic        load;
   logic        request_closed;
@@ -98,7 +99,14 @@ module sr_apb_slave (
     .reset_n_sync (core_alive)
   );
 
-  assign core_up = core_ready_synced & core_alive;
+  // Keep the core down from its reset until its ready flag is seen low, since at a slow core
+  // clock the APB side's own copy of the reset can end before the core has taken it. The core
+  // holds the flag low long enough after every reset for it to be seen.
+  always_ff @(posedge control_clk) begin
+    core_reset_seen <= core_ready_synced & (core_reset_seen | ~core_alive);
+  end
+
+  assign core_up = core_ready_synced & core_alive & ~core_reset_seen;
 
   // Request payload
   // Hold the payload through an APB reset, because the core may still be reading it
@@ -106,8 +114,8 @@ module sr_apb_slave (
 
   // Hold every raised request until the core acknowledges it, since a core that has not yet
   // taken its own reset can still answer it at a slower core clock. Drop it unanswered only
-  // while both domains are in reset and the core has cleared its ready flag, which sets the
-  // request at power-up.
+  // while the core is in reset and has cleared its ready flag, which also sets the request at
+  // power-up.
   assign request_closed = ack_synced | (~core_alive & ~core_ready_synced);
 
   always_ff @(posedge payload_clk) begin
@@ -119,19 +127,16 @@ module sr_apb_slave (
 
   // Transfer control
   always_ff @(posedge control_clk) begin
+    if (request_closed) begin
+      request <= 1'b0;
+    end
+
     if (!apb_rst_n) begin
       state <= IDLE;
-      if (request_closed) begin
-        request <= 1'b0;
-      end
       completion <= 1'b0;
       completion_error <= 1'b0;
       read_data <= '0;
     end else begin
-      if (ack_synced) begin
-        request <= 1'b0;
-      end
-
       case (state)
         IDLE: begin
           if (psel && !core_up) begin
@@ -187,7 +192,7 @@ module sr_apb_slave (
 
   // Handshake rules
   request_held : assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !reset_seen)
-    !$past(request && !ack_synced) || request);
+    !$past(request && !request_closed) || request);
 
   request_raised : assert property (@(posedge clk_apb) disable iff (!apb_rst_n || !reset_seen)
     !(request && !$past(request)) || $past(core_up && !ack_synced && apb_rst_n));

@@ -53,6 +53,7 @@ module sr_config_bridge #(
   logic          request_synced;
   logic          take;
   logic          flush;
+  logic [4:0]    ready_delay;
   logic          capture;
 
   logic          is_register;
@@ -231,14 +232,22 @@ module sr_config_bridge #(
       leaf_request <= '0;
       leaf_write <= 1'b0;
       table_write_pending <= 1'b0;
+      ready_delay <= '0;
     end else begin
       node_write <= '0;
       leaf_request <= '0;
       leaf_write <= 1'b0;
       table_write_pending <= 1'b0;
 
+      // Hold the ready flag low for 31 cycles after reset, so that the APB side sees it low at
+      // any core clock from the specified one on. A request raised on the flag from before the
+      // reset then reaches a core that is not ready, which answers it with an error.
+      if (ready_delay != 5'd31) begin
+        ready_delay <= ready_delay + 5'd1;
+      end
+
       // Serve nothing until the request has been seen low after reset
-      if (!request_synced) begin
+      if (!request_synced && ready_delay == 5'd31) begin
         core_ready <= 1'b1;
       end
 
