@@ -303,6 +303,23 @@ def main():
     for name in removed:
         log(f"removed: {name}")
 
+    # New registers are placed as flops; clock gates, macros and removed registers are not
+    added_flops = {}
+    for register in added:
+        cell, pins = new.instances[new_state[register]]
+        if not cell.startswith("DFF") or "CLK" not in pins:
+            sys.exit(f"FAIL netlist_diff: added {register} ({cell}) is not a plain flop")
+        # Clock it from a start register on the same clock net, in its own module if one is
+        clock = new.signature(pins["CLK"])
+        module = register.rsplit(".", 1)[0]
+        same_clock = sorted(name for name, instance in start_state.items()
+                            if start.instances[instance][0].startswith("DFF")
+                            and start.signature(start.instances[instance][1].get("CLK", "")) == clock)
+        if not same_clock:
+            sys.exit(f"FAIL netlist_diff: no start register shares the clock of added {register}")
+        neighbours = [name for name in same_clock if name.rsplit(".", 1)[0] == module] or same_clock
+        added_flops[register] = {"instance": new_state[register], "cell": cell, "clock_like": start_state[neighbours[0]]}
+
     changed = []
     for register in sorted(set(new_state) & set(start_state)):
         new_name, start_name = new_state[register], start_state[register]
@@ -370,6 +387,8 @@ def main():
         name, pin = new.driver[net]
         cell = new.instances[name][0]
         if new.is_boundary(cell):
+            if register_name(name) in added_flops:
+                return {"flop": register_name(name)}
             sys.exit(f"FAIL netlist_diff: {name} is read by the new logic and has no match in the start netlist")
         return {"gate": name}
 
@@ -399,10 +418,18 @@ def main():
             collect(net)
     for port in changed_outputs:
         collect(port)
+    for register, flop in added_flops.items():
+        pins = new.instances[flop["instance"]][1]
+        flop["inputs"] = {pin: net for pin, net in pins.items()
+                          if directions[flop["cell"]][pin] == "INPUT" and pin != "CLK"}
+        for net in flop["inputs"].values():
+            collect(net)
 
     for name in order:
         pending = gates[name].pop("pending")
         gates[name]["inputs"] = {pin: reference(net) for pin, net in pending.items()}
+    for flop in added_flops.values():
+        flop["inputs"] = {pin: reference(net) for pin, net in flop["inputs"].items()}
 
     plan = {
         "registers": [{"register": register, "instance": start_name, "cell": cell,
@@ -410,7 +437,7 @@ def main():
                       for register, start_name, cell, pins in changed],
         "outputs": {port: reference(port) for port in changed_outputs},
         "gates": {name: gates[name] for name in order},
-        "added": added,
+        "flops": added_flops,
         "removed": removed,
     }
     with open(args.plan, "w") as out:
@@ -421,8 +448,9 @@ def main():
         log(f"  {register} ({cell}): {', '.join(sorted(pins))}")
     log(f"{len(changed_outputs)} outputs changed")
     log(f"{len(order)} gates to add")
-    if added or removed:
-        log(f"FAIL: {len(added)} sequential instances added and {len(removed)} removed, which this stage does not place")
+    log(f"{len(added_flops)} flops to add")
+    if removed:
+        log(f"FAIL: {len(removed)} registers removed, which this stage does not take out")
         return 1
     log(f"plan written to {args.plan}")
     return 0

@@ -77,11 +77,36 @@ dict for {gate info} [dict get $plan gates] {
   incr number
 }
 
+# Create the new flops as scan flops on their neighbours' clock and scan enable
+# A new register keeps the name that synthesis gave it, so that equivalence pairs it directly.
+set new_flops {}
+set flop_net {}
+dict for {register info} [dict get $plan flops] {
+  set name [string map {[ \\[ ] \\]} [dict get $info instance]]
+  set cell [regsub {^DFFHQN} [dict get $info cell] SDFH]
+  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+  set neighbour [find_inst [dict get $info clock_like]]
+  if {$inst eq "NULL" || $neighbour eq "NULL"} {
+    error "cannot create $name ($cell) beside [dict get $info clock_like]"
+  }
+  [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  set net [odb::dbNet_create $block "${prefix}_flop_net_[llength $new_flops]"]
+  [$inst findITerm QN] connect $net
+  dict set flop_net $register $net
+  dict set new_names $name 1
+  lappend new_insts $inst
+  lappend new_flops $inst
+}
+
 # Resolve a reference of the plan to a net of the database
 set ties 0
 proc reference_net {reference} {
   if {[dict exists $reference gate]} {
     return [dict get $::gate_net [dict get $reference gate]]
+  }
+  if {[dict exists $reference flop]} {
+    return [dict get $::flop_net [dict get $reference flop]]
   }
   if {[dict exists $reference instances]} {
     foreach candidate [dict get $reference instances] {
@@ -94,7 +119,18 @@ proc reference_net {reference} {
     error "none of [dict get $reference instances] is in the database"
   }
   if {[dict exists $reference port]} {
-    return [[$::block findBTerm [dict get $reference port]] getNet]
+    # Read an input behind its port buffer, so that the port's load and budget stay as they are
+    set net [[$::block findBTerm [dict get $reference port]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+    return $net
   }
   set value [dict get $reference const]
   set cell [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
@@ -112,6 +148,14 @@ set index 0
 dict for {gate info} [dict get $plan gates] {
   set inst [$block findInst "${prefix}_$index"]
   incr index
+  dict for {pin reference} [dict get $info inputs] {
+    [$inst findITerm $pin] connect [reference_net $reference]
+  }
+}
+
+# Connect the new flops' data inputs
+dict for {register info} [dict get $plan flops] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [dict get $info instance]]]
   dict for {pin reference} [dict get $info inputs] {
     [$inst findITerm $pin] connect [reference_net $reference]
   }
@@ -224,6 +268,78 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# Stitch each new flop into the shortest scan chain, ahead of that chain's nearest flop
+# The chains must stay within one flop of each other in length, so the new flops go to the
+# shortest chains in turn.
+set chains {}
+set header {}
+set input [open $::env(ECO_START_BUILD)/reports/scan_chains.txt]
+foreach line [split [read $input] \n] {
+  if {[string match "#*" $line] || $line eq ""} {
+    lappend header $line
+    continue
+  }
+  lassign [split $line \t] chain position flop
+  if {$chain eq "chain"} {
+    continue
+  }
+  dict lappend chains $chain $flop
+}
+close $input
+set stitched {}
+foreach inst $new_flops {
+  set shortest ""
+  dict for {chain flops} $chains {
+    if {$shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]]} {
+      set shortest $chain
+    }
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  set index 0
+  foreach flop [dict get $chains $shortest] {
+    set other [$block findInst $flop]
+    if {$other ne "NULL" && [dict exists $start_status $flop]} {
+      lassign [$other getLocation] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  set next [$block findInst [lindex [dict get $chains $shortest] $best]]
+  set link [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $link
+  dict set chains $shortest [linsert [dict get $chains $shortest] $best [$inst getName]]
+  lappend stitched "[$inst getName] chain $shortest ahead of [$next getName]"
+  puts "stitched [$inst getName] into chain $shortest ahead of [$next getName]"
+}
+
+# Write the chain report with the new flops in place
+set units [$block getDbUnitsPerMicron]
+set output [open $report_dir/scan_chains.txt w]
+foreach line $header {
+  if {[regexp {^# (\d+) (\d+) (\d+)$} $line -> chain count stitch]} {
+    set line "# $chain [llength [dict get $chains $chain]] $stitch"
+  }
+  puts $output $line
+}
+puts $output "chain\tposition\tflop\tx_um\ty_um"
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach flop [dict get $chains $chain] {
+    lassign [[$block findInst $flop] getLocation] x y
+    puts $output [format "%s\t%d\t%s\t%.2f\t%.2f" $chain $position $flop [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr position
+  }
+}
+close $output
 global_connect
 
 # Route the changed nets on new guides
@@ -258,6 +374,7 @@ global_connect
 # Summary
 set summary [open $report_dir/eco_patch_summary.txt w]
 puts $summary "gates_added [llength [dict keys [dict get $plan gates]]]"
+puts $summary "flops_added [llength $new_flops]"
 puts $summary "ties_added $ties"
 puts $summary "gates_removed $removed"
 puts $summary "inputs_moved $rewired"
@@ -267,5 +384,8 @@ puts $summary "nets_routed [llength $ripped]"
 close $summary
 set listing [open $report_dir/eco_removed.txt w]
 puts $listing [join $removed_names \n]
+close $listing
+set listing [open $report_dir/eco_stitched.txt w]
+puts $listing [join $stitched \n]
 close $listing
 write_db $::env(ECO_BUILD)/6_3_hold.odb

@@ -16,8 +16,35 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "the ECO of the handshake across a reset removes the gates of the old cones of nine registers and clock-gate enables, which nothing else reads"
+except = [
+  "_55533_",
+  "_74196_",
+  "_74197_",
+  "_74198_",
+  "_74199_",
+  "_74271_",
+  "_74272_",
+  "_74273_",
+  "_74274_",
+  "_74275_",
+  "_74276_",
+  "_74277_",
+  "_74290_",
+  "_74304_",
+  "_77332_",
+  "_77333_",
+  "_77334_",
+  "_77360_",
+  "_77361_",
+  "_77374_",
+  "_77375_",
+  "_77376_",
+  "_77472_",
+  "load_slew7209",
+  "wire7208",
+  "wire7210",
+]
+reason = "the ECO of the handshake across a reset removes the gates and repair buffers of the old next-state cones of nine registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them)"
 
 [[mode]]
 name = "func"
