@@ -27,7 +27,7 @@ fail that run.
      - A core reset of a few cycles during a pending node write leaves an orphaned acknowledge that completes the next access with stale data. A pulse shorter than a ``pclk`` period is never seen and the APB side hangs.
      - Serious
      - ``rst_n`` clears the APB side's ``core_ready`` synchronizer asynchronously. The APB side ends the open transfer with ``pslverr`` and starts no request until ``core_ready`` and the acknowledge allow it. The core serves no request until it has seen the request low.
-     - ``reset_core``: reset widths of 1 to 30 cycles at several phases against ``pclk`` during a pending node write and a pending leaf read, each followed by an access in the first allowed cycle and a readback. The planted faults ``r2_transfer_kept_over_core_reset.patch``, ``r2_core_serves_old_request.patch`` and ``r2_short_core_reset_unseen.patch`` each fail ``reset_core``.
+     - ``reset_core``: reset widths of 1 to 30 cycles at several phases against ``pclk`` during a pending node write and a pending leaf read, each followed by an access in the first allowed cycle and a readback. The planted faults ``r2_transfer_kept_over_core_reset.patch``, ``r2_core_serves_old_request.patch`` and ``r2_short_core_reset_unseen.patch`` each fail ``reset_core``. Its fix held only at the tested clock ratio: the APB side dropped an open request as soon as it saw the core reset, and a core on a slower clock could still take and acknowledge it, which completed the next read with that request's data (``ratio`` at 1.5 ns and slower). The handshake was changed for release 1.1 (H1 to H7 below), and ``r2_release_1_0_handshake.patch`` restores the first fix and fails ``ratio``.
    * - R3
      - ``rst_n`` is low for 16 cycles with ``vin_valid`` low. Gates that follow valid stop the clock, so the flags stay unknown and counters keep old values.
      - Serious
@@ -110,3 +110,65 @@ RTL as it stood (``review``, and ``reset_core`` and ``reset_apb`` for S3).
      - Moderate
      - Already settled in the specification: ``FRAME_LINES`` is taken at the ``vin_sof`` that starts a frame, a sample in the W + 8 window sets ``ERR_FRAME`` while the flush completes, and an early ``vin_sof`` sets ``ERR_FRAME`` and starts no frame. Wording made exact.
      - ``review``: an extra line inside and after the window, ``FRAME_LINES`` written mid-frame, and a source shorter than ``FRAME_LINES``, each against the model. The planted fault ``s4_frame_lines_followed.patch`` fails ``review``.
+
+Review of the handshake change
+------------------------------
+
+The release 1.1 change of the handshake between the APB side and the core was
+reviewed by a reviewer who had only the product requirements, the interface
+specification and the change. The reviewer worked cases edge by edge and ran
+a Verilator bench of the two modules with stub tables, random resets of
+either side at clk periods from 0.941 to 41.667 ns, optional late resolution
+in every synchronizer, and an Icarus run from four-state power-up. The
+findings below are on the first version of the change, which held each request
+until acknowledged, held the acknowledge through a core reset, and answered a
+request left open over a core reset with an error. H1, H2, H4 and H5 were fixed
+in the RTL as the reviewer proposed, H3 by the further change that the reviewer
+suggested without simulating it, and H6 and H7 are stated in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``clk`` at 2.5 ns, ``rst_n`` low for 40 ps, then ``presetn`` low about 4 ns later. The APB side raises a request on the ready flag from before the core reset, the core leaves reset before it sees that request and takes it, and the APB side, now in reset with the ready flag low, drops the request unanswered. The late acknowledge completes the next read with the other address's data. Random runs also showed a write reported before it was done, a payload changing during the leaf merge, and a write done twice.
+     - Serious
+     - The core holds its ready flag low for 31 cycles after a reset (``ready_delay``), so the APB side sees it low at any core clock from 941 ps on, and a request raised on the old flag reaches a core that is not ready and is answered with an error.
+     - ``ratio``: both resets together during node writes, leaf writes, leaf reads and register reads at every period. The planted fault ``r2_release_1_0_handshake.patch`` fails ``ratio``.
+   * - H2
+     - ``clk`` at 941 ps, ``rst_n`` low for 63 ps with the bus idle. The ready flag's low pulse falls between two ``pclk`` edges, so the APB side raises a write of ``CTRL`` at G2, the core takes it after the reset, and the APB side then ends the transfer with ``pslverr`` at G3. ``CTRL`` holds a value from a transfer reported as refused.
+     - Moderate
+     - The hold-off of H1 makes the core answer such a request with an error and no access.
+     - ``ratio``: short core resets with the bus idle, then writes and reads from G1 to G4, each read checked against the shadow copy.
+   * - H3
+     - ``clk`` at 41.667 ns. The APB side's copy of the core reset is back at Q5 before the core takes the reset at F3, so a transfer set up then is taken and later refused after 22 wait states.
+     - Moderate
+     - The APB side keeps the core down from G3 until it has seen the ready flag low (``core_reset_seen``), which the hold-off of H1 makes visible at any core clock, so the specification's refusal without wait states holds at every ratio.
+     - ``ratio`` at 4 to 41.667 ns, which checks that every transfer set up while the core is down is refused without a wait state.
+   * - H4
+     - Four-state power-up with ``rst_n`` held for four ``clk`` cycles and ``presetn`` for four ``pclk`` cycles, at ``clk`` of 15 ns or slower. The request is dropped unanswered only in APB reset, which ends before the core has cleared its ready flag, so request and acknowledge stay unknown.
+     - Moderate
+     - The request is dropped unanswered whenever the core is in reset with its ready flag low, not only in APB reset. The hold-off of H1 makes this safe.
+     - ``make reset-xcheck`` on the RTL and the netlist, which assert both resets at power-up.
+   * - H5
+     - The ``request_held`` assertion fires on the cycle after a request is dropped unanswered at the edge where the APB reset ends.
+     - Minor
+     - The assertion allows any drop that the close condition permits.
+     - Every bench run with both resets, which would stop on the assertion.
+   * - H6
+     - A master that holds the access phase of a write over an APB reset has it done once as the held request and again at P5.
+     - Minor
+     - Stated in the specification (When requests meet), with the effect on write-one-to-clear bits.
+     - Not tested, because the bench ends every transfer at an APB reset as APB requires of the master.
+   * - H7
+     - In test mode the resets act without synchronizer stages, and a reset change at a ``clk`` edge raised a request with the previous payload.
+     - Minor
+     - Stated in the specification (Test mode): in test mode ``rst_n`` and ``presetn`` must meet the setup and hold times of the scan inputs.
+     - Not tested, and sign-off holds both resets inactive in shift mode.
+

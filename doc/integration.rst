@@ -269,7 +269,7 @@ rising edges of ``pclk`` after ``presetn`` rises.
      - E5, after which the block waits for a ``vin_sof``
      - Not affected
    * - First APB transfer served
-     - The one whose setup phase ends at Q5 or at the third ``pclk`` edge after E5, whichever is later, give or take one edge
+     - The one whose setup phase ends at Q5 or at the third ``pclk`` edge after R, whichever is later, give or take one edge. R is 31 ``clk`` cycles after E5, or a few edges later where a request was open at the reset, since the core first answers that one with an error.
      - Taken at P5, after any request that the core is still answering from before the reset
 
 The node records and leaf stores are not reset. ``ENABLE`` is 0 after a core
@@ -278,11 +278,14 @@ that a reset interrupts may or may not have written its own address, and no
 other address changes. At power-up both resets must be asserted for at least
 four cycles of each clock, with both clocks running.
 
-The core clock must not run slower than specified. The reset edges hold at
-941 ps and were also tested at 1.2 ns, with ``pclk`` at 5 ns. At 1.5 ns and at
-2.2 to 2.8 ns a core reset shorter than one ``pclk`` cycle during a transfer
-can leave an acknowledge that completes the next read with the previous
-transfer's data (interface specification, section Resets).
+The core clock may run at any period from 941 ps up, for example from a
+reference clock while the video PLL relocks, and the two resets may come in
+any order and at any width. The request and acknowledge between the two
+domains are never dropped by a reset of one side: each side holds its signal
+until the other has seen it, and a core that leaves reset with a request open
+answers it with an error. After a core reset the core keeps its ready flag low
+for 31 cycles, so at a slow core clock the APB side refuses transfers for
+longer (1.3 us at 41.667 ns), see the interface specification, section Resets.
 
 Video and APB timing
 --------------------

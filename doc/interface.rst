@@ -420,23 +420,38 @@ The APB side catches a core reset of any width in the same way and acts on it
 from G3, or G4 where its synchronizer resolves late. From then on it ends an
 open transfer with ``pslverr``, and a new transfer ends with ``pslverr`` in
 its first access cycle, with no wait state. A transfer whose setup phase ends
-before that edge may be served or refused, possibly after wait states. The
-APB side starts no new request until the core has left reset and has seen the
-request low, and until its own copy of the reset has been released. The first
-transfer that the core then serves is one whose setup phase ends at Q5 or at
-the third rising edge of ``pclk`` after E5, whichever is later, or at a later
-edge. It moves one edge later where a synchronizer resolves late, or where the
-core must first see a request that was open at the reset go low. It moves
-one edge earlier where a ``pclk`` edge falls on E5 itself and the synchronizer
-takes the change at once. Earlier transfers end with ``pslverr``. A transfer
-that a core reset interrupts may or may not have written its own address, and
-no other address changes.
+before that edge may be served or refused, possibly after wait states.
 
-These edges hold for the specified ``clk`` period of 941 ps and were also
-tested at 1.2 ns, with ``pclk`` at 5 ns. The block must not run on a slower
-core clock: at 1.5 ns and at 2.2 to 2.8 ns a core reset shorter than one
-``pclk`` cycle during a transfer can leave an acknowledge that completes the
-next read with the previous transfer's data.
+Neither reset breaks the handshake between the two sides, at any ratio of the
+two clocks. A request that the APB side has raised stays high until the core
+acknowledges it, and an acknowledge stays high until the core sees the request
+low, through a reset of either side. A core that leaves reset with a request
+still high, and has not acknowledged it, answers it with an error and no
+access. The APB side raises a new request only once it sees both the request
+and the acknowledge low, so every acknowledge ends the request that it was
+given for. A transfer that a core reset interrupts may or may not have written
+its own address, and no other address changes.
+
+After a reset the core keeps its ready flag low for 31 cycles from E5, so
+that the APB side sees the flag low at any core clock from the specified one
+on (29 ns at 941 ps), and a request that the APB side raised on the flag from
+before the reset reaches a core that is not ready and is answered with an
+error. Let R be the first rising edge of ``clk``, 31 cycles after E5 or later,
+at which the core sees the request low. With no request open, R is 31 cycles
+after E5. With a request open, the core answers it from E5 on, and R follows
+the synchronizer passes of that answer and of the request falling. The first
+transfer that the core then serves is one whose setup phase ends at Q5 or at
+the third rising edge of ``pclk`` after R, whichever is later, or at a later
+edge. It moves one edge
+later where a synchronizer resolves late, and one edge earlier where a
+``pclk`` edge falls on R itself and the synchronizer takes the change at once.
+Earlier transfers from G3 on end with ``pslverr``.
+
+With a core clock period of more than four thirds of the ``pclk`` period
+(6.67 ns), F3 can come after Q5, and the APB side can then see the core up
+before the core has taken the reset. A transfer
+set up in that window is served by the core as before the reset, and a register
+write among them is undone when the core takes it. The tables keep every write.
 
 APB reset
 ~~~~~~~~~
@@ -445,11 +460,14 @@ The APB side takes the reset at the second rising edge of ``pclk`` after
 ``presetn`` falls, or the third where the synchronizer resolves late. From
 then until P5, ``pready``, ``pslverr`` and ``prdata`` are 0 and no request is
 raised. A transfer may complete before that edge. The core keeps processing
-video with its tables, and a request that the core had already taken
-completes there. The first edge at which the APB side takes a transfer is P5,
-and a transfer already in its access phase then is taken at that edge. If the
-core is still answering a request from before the reset, the transfer waits
-for that to end.
+video with its tables. A request that was high at the reset stays high until
+the core acknowledges it, so the core serves it, and its own address may be
+written, unless the core is in reset too. Only while both sides are in reset,
+and the APB side sees the core's ready flag low, is such a request dropped
+unanswered. The first edge at which the APB side takes a transfer is P5, and a
+transfer already in its access phase then is taken at that edge. If the core
+is still answering a request from before the reset, the transfer waits for
+that to end.
 
 Both resets must be asserted at power-up, with both clocks running, for at
 least four cycles of each clock.
@@ -495,9 +513,9 @@ When requests meet
    * - Two accesses to one leaf word
      - In transfer order, each complete before the next starts.
    * - A core reset during a transfer
-     - The transfer ends with ``pslverr``. Its own address may or may not have been written.
+     - The transfer ends with ``pslverr``. Its own address may or may not have been written. A core that leaves reset with the request still open answers it with an error and no access.
    * - An APB reset during a transfer
-     - The transfer is dropped. The core completes the request if it had already taken it, so its own address may or may not have been written, and no other address changes.
+     - The transfer is dropped. The core still serves the request unless it is in reset too, so its own address may or may not have been written, and no other address changes. A master that holds the access phase of a write over the reset has it taken again at P5, so the write can take effect twice, which matters for the write-one-to-clear bits of ``STATUS``.
    * - A ``STATUS`` clear and a new error in one cycle
      - The bit stays set.
    * - ``FRAME_LINES`` written during a frame
@@ -513,6 +531,7 @@ With ``scan_en`` at 0 the block then works as in functional mode, except that
 APB transfers are timed by ``clk`` and ``pclk`` is not used, and after a reset
 the first sample is taken at E1 and the APB side takes a transfer at the first
 rising edge of ``clk`` after ``presetn`` rises. A reset then acts at once,
-without the synchronizer stages.
+without the synchronizer stages, so in test mode ``rst_n`` and ``presetn`` must
+meet the setup and hold times of the scan inputs to ``clk``.
 The scan chains are stitched after synthesis, and their order is given in the
 flow's scan report.
