@@ -212,7 +212,7 @@ fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "tests/cases/faults/r2_short_core_reset_unseen.patch"
-fails = "bench:run/test=reset_core"
+fails = "bench:run/test=ratio"
 
 [[fault]]
 patch = "tests/cases/faults/r2_release_1_0_handshake.patch"
