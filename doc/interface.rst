@@ -448,10 +448,11 @@ later where a synchronizer resolves late, and one edge earlier where a
 Earlier transfers from G3 on end with ``pslverr``.
 
 With a core clock period of more than four thirds of the ``pclk`` period
-(6.67 ns), F3 can come after Q5, and the APB side can then see the core up
-before the core has taken the reset. A transfer
-set up in that window is served by the core as before the reset, and a register
-write among them is undone when the core takes it. The tables keep every write.
+(6.67 ns), F3 can come after Q5, so the APB side's own copy of the reset can
+end before the core has taken the reset. The APB side therefore keeps the core
+down from G3 until it has seen the ready flag low, and the flag then rises
+only after the hold-off above: no transfer is served between G3 and the
+core's own reset, and transfers set up in that time end with ``pslverr``.
 
 APB reset
 ~~~~~~~~~

@@ -219,6 +219,10 @@ patch = "tests/cases/faults/r2_release_1_0_handshake.patch"
 fails = "bench:run/test=ratio"
 
 [[fault]]
+patch = "tests/cases/faults/m_core_ready_first_stage_high.patch"
+fails = "bench:run/test=ratio"
+
+[[fault]]
 patch = "tests/cases/faults/r3_input_stage_follows_valid.patch"
 fails = "bench:run/test=reset_core"
 
