@@ -29,8 +29,10 @@ copy of the tables and registers, and the reads after a reset alternate
 between entries whose values differ, so that a response meant for another
 transfer shows as wrong data. Each ``pready`` and ``pslverr`` is judged by
 the edges of the interface specification, section Resets, at the running
-periods. The first served edge is counted as the specification states it
-for 941 ps, and its constants stand together at the top of the testbench.
+periods. The first served edge was counted for release 1.0 as its
+specification stated it for 941 ps, and for release 1.1 as the specification
+now states it at any ratio, from R, 31 ``clk`` cycles after E5; the
+constants stand together at the top of the testbench.
 A read is also flagged when it is served sooner after it was taken than the
 fastest of 48 reads from an idle bus at the same phase, because only an
 acknowledge of another transfer can come that early. A failed case is
@@ -381,6 +383,42 @@ request high. The read completes 12 edges after P5, earlier than any read
 from an idle bus. The data is right in simulation, but in hardware the core
 would sample a payload that is changing.
 
+Results on release 1.1
+----------------------
+
+On the RTL of release 1.1 (``runs/handshake_change.rst``) the run passes:
+0 of 1,584 cases failed, at every period and phase, with 55,103 APB
+transfers and no RTL assertion firing. It took 14.2 s of wall time, and the
+twelve runs of the bench took 32.4 s of simulation in all. These figures are
+from sign-off's bench check in ``make test`` at commit ``7caba2f``, whose RTL
+is that of the release; the release's own run is in ``release_1_1.rst``.
+
+.. code-block:: text
+
+   [ratio 1693741.1 ns] failed cases per period: core under clk, core under pclk, core several cycles, APB, both, bus idle
+   [ratio 1693741.1 ns] clk   941 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  1200 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  1500 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  2200 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  2500 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  2800 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  4000 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  5000 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk  7500 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk 20000 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] clk 41667 ps: 0/24 0/24 0/24 0/12 0/12 0/48
+   [ratio 1693741.1 ns] 0 failed cases in all
+
+Sign-off's ``faults`` check (``--only faults`` at commit ``7caba2f``, with no
+layout built, so that the three faults of the layout checks could not run)
+caught each of the 11 planted faults of the bench in the run that its entry
+names. ``r2_release_1_0_handshake`` (the release 1.0 handshake) and
+``r2_short_core_reset_unseen`` fail ``ratio``. The first and
+``r2_core_serves_old_request`` are caught at the first read after the
+power-up reset, which the release 1.0 handshake serves before the ready
+flag's hold-off ends and the second refuses after it, and not in the case
+that they were written for.
+
 Not checked
 -----------
 
@@ -405,5 +443,6 @@ Not checked
 - The counts of failed cases hold for the seed that sign-off uses. They
   depend on where the resets fall against both clocks, so another seed or
   an RTL change moves them.
-- Sign-off's gate-level runs, coverage and mutants were not run with this
-  run added.
+- On release 1.0, sign-off's gate-level runs, coverage and mutants were not
+  run with this run added. On release 1.1 they were, in the runs that
+  ``release_1_1.rst`` names.
