@@ -227,32 +227,87 @@ while {[llength $released]} {
 }
 puts "removed $removed gates that drove nothing"
 
-# Place each new gate among the pins that it connects, then legalize the new gates alone
-foreach inst $new_insts {
-  set x 0
-  set y 0
-  set count 0
+# Place each new cell at the mean place of the cells that it connects, then legalize the new
+# cells alone. Clock, scan and high-fanout nets do not pull, since their pins lie all over the
+# die. A new cell that connects only to new cells is placed once one of them is, in rounds, and
+# the places are then refined a few times with every new cell placed, so that the new logic
+# stays together beside its start cells.
+set pull_fanout 24
+set pull_pins {CLK SE SI}
+proc pull_neighbours {inst} {
+  set neighbours {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [lsearch -exact $::pull_pins [[$iterm getMTerm] getName]] >= 0
+        || [llength [$net getITerms]] > $::pull_fanout} {
       continue
     }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {[dict exists $new_names [$other_inst getName]]} {
-        continue
+      if {$other_inst ne $inst} {
+        lappend neighbours [$other_inst getName]
       }
-      lassign [$other_inst getLocation] other_x other_y
-      incr x $other_x
-      incr y $other_y
-      incr count
     }
   }
-  if {$count == 0} {
-    lassign [[$block getCoreArea] ll] x y
-    set count 1
+  return $neighbours
+}
+set pull {}
+foreach inst $new_insts {
+  dict set pull [$inst getName] [pull_neighbours $inst]
+}
+proc mean_place {name places} {
+  set x 0
+  set y 0
+  set count 0
+  foreach other [dict get $::pull $name] {
+    if {[dict exists $::new_names $other]} {
+      if {![dict exists $places $other]} {
+        continue
+      }
+      lassign [dict get $places $other] other_x other_y
+    } else {
+      lassign [[$::block findInst $other] getLocation] other_x other_y
+    }
+    incr x $other_x
+    incr y $other_y
+    incr count
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set places {}
+for {set round 0} {$round < 64} {incr round} {
+  set found {}
+  foreach inst $new_insts {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      set place [mean_place $name $places]
+      if {$place ne {}} {
+        dict set found $name $place
+      }
+    }
+  }
+  if {[dict size $found] == 0} {
+    break
+  }
+  set places [dict merge $places $found]
+}
+foreach inst $new_insts {
+  if {![dict exists $places [$inst getName]]} {
+    error "[$inst getName] connects to no placed cell on a signal net"
+  }
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $new_insts {
+    dict set places [$inst getName] [mean_place [$inst getName] $places]
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
@@ -287,38 +342,86 @@ foreach line [split [read $input] \n] {
   dict lappend chains $chain $flop
 }
 close $input
-set stitched {}
-foreach inst $new_flops {
-  set shortest ""
-  dict for {chain flops} $chains {
-    if {$shortest eq "" || [llength $flops] < [llength [dict get $chains $shortest]]} {
-      set shortest $chain
-    }
-  }
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  set index 0
-  foreach flop [dict get $chains $shortest] {
-    set other [$block findInst $flop]
-    if {$other ne "NULL" && [dict exists $start_status $flop]} {
-      lassign [$other getLocation] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+# The clock root of a register: the cell that drives its clock through clock buffers and
+# inverters, which is its clock gate or the clock port.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
       }
     }
-    incr index
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|CKBUF|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
   }
+  error "no clock root found for [$inst getName]"
+}
+
+# Each new flop goes into one of the shortest chains, ahead of the nearest start flop there
+# that has its clock root, and takes that flop's clock net and scan enable: the link into it
+# then reaches a flop on the same clock net as the flop that it reached before, and the new
+# flop drives a flop on its own clock net. Where the shortest chains hold no flop of its clock
+# root, it goes ahead of the nearest flop of the shortest chain and keeps the clock net of
+# its start neighbour.
+set stitched {}
+foreach inst $new_flops {
+  set shortest_length ""
+  dict for {chain flops} $chains {
+    if {$shortest_length eq "" || [llength $flops] < $shortest_length} {
+      set shortest_length [llength $flops]
+    }
+  }
+  set root [clock_root $inst]
+  lassign [$inst getLocation] x y
+  set best_chain ""
+  set best ""
+  set best_distance 0
+  set best_same_root 0
+  dict for {chain flops} $chains {
+    if {[llength $flops] != $shortest_length} {
+      continue
+    }
+    set index 0
+    foreach flop $flops {
+      set other [$block findInst $flop]
+      if {$other ne "NULL" && [dict exists $start_status $flop]} {
+        set same_root [expr {[clock_root $other] eq $root}]
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $same_root > $best_same_root
+            || ($same_root == $best_same_root && $distance < $best_distance)} {
+          set best_chain $chain
+          set best $index
+          set best_distance $distance
+          set best_same_root $same_root
+        }
+      }
+      incr index
+    }
+  }
+  set shortest $best_chain
   set next [$block findInst [lindex [dict get $chains $shortest] $best]]
+  if {$best_same_root} {
+    foreach pin {CLK SE} {
+      [$inst findITerm $pin] disconnect
+      [$inst findITerm $pin] connect [[$next findITerm $pin] getNet]
+    }
+  }
   set link [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
   [$inst findITerm SI] connect $link
   dict set chains $shortest [linsert [dict get $chains $shortest] $best [$inst getName]]
-  lappend stitched "[$inst getName] chain $shortest ahead of [$next getName]"
-  puts "stitched [$inst getName] into chain $shortest ahead of [$next getName]"
+  set how [expr {$best_same_root ? "on its clock net" : "on the clock net of its start neighbour"}]
+  lappend stitched "[$inst getName] chain $shortest ahead of [$next getName] $how"
+  puts "stitched [$inst getName] into chain $shortest ahead of [$next getName], $how"
 }
 
 # Write the chain report with the new flops in place
