@@ -310,19 +310,23 @@ foreach inst $new_insts {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+# Legalize the new cells alone, with every start cell locked where it stands
+proc legalize_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name]} {
+      $inst setPlacementStatus [dict get $::start_status $name]
+    }
   }
+  check_placement -verbose
 }
-check_placement -verbose
+legalize_new_cells
 
 # Stitch each new flop into the shortest scan chain, ahead of that chain's nearest flop
 # The chains must stay within one flop of each other in length, so the new flops go to the
@@ -371,6 +375,7 @@ proc clock_root {inst} {
 # root, it goes ahead of the nearest flop of the shortest chain and keeps the clock net of
 # its start neighbour.
 set stitched {}
+set link_buffers 0
 foreach inst $new_flops {
   set shortest_length ""
   dict for {chain flops} $chains {
@@ -417,11 +422,34 @@ foreach inst $new_flops {
   set link [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+  # A link from another clock net into the new flop may reach it before its own, later leaf
+  # lets go of the data: the first ECO run missed hold by 3.9 ps at FF on two such links, with
+  # 46 ps between the leaves. Such a link is delayed by a few buffers beside the new flop.
+  if {!$best_same_root} {
+    lassign [$inst getLocation] flop_x flop_y
+    for {set index 0} {$index < $::env(ECO_SCAN_LINK_HOLD_BUFFERS)} {incr index} {
+      set name "${prefix}_scan_link_$link_buffers"
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_DELAY_BUFFER)] $name]
+      set buffered [odb::dbNet_create $block "${prefix}_scan_link_net_$link_buffers"]
+      [$buffer findITerm A] connect $link
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation $flop_x $flop_y
+      $buffer setPlacementStatus PLACED
+      dict set new_names $name 1
+      lappend new_insts $buffer
+      set link $buffered
+      incr link_buffers
+    }
+  }
   [$inst findITerm SI] connect $link
   dict set chains $shortest [linsert [dict get $chains $shortest] $best [$inst getName]]
   set how [expr {$best_same_root ? "on its clock net" : "on the clock net of its start neighbour"}]
   lappend stitched "[$inst getName] chain $shortest ahead of [$next getName] $how"
   puts "stitched [$inst getName] into chain $shortest ahead of [$next getName], $how"
+}
+
+if {$link_buffers > 0} {
+  legalize_new_cells
 }
 
 # Write the chain report with the new flops in place
@@ -479,6 +507,7 @@ set summary [open $report_dir/eco_patch_summary.txt w]
 puts $summary "gates_added [llength [dict keys [dict get $plan gates]]]"
 puts $summary "flops_added [llength $new_flops]"
 puts $summary "ties_added $ties"
+puts $summary "scan_link_buffers_added $link_buffers"
 puts $summary "gates_removed $removed"
 puts $summary "inputs_moved $rewired"
 puts $summary "fill_removed $fill"
