@@ -17,11 +17,50 @@ gds = "$build/6_final.gds"
 start = "$start/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
+  "_55525_",
+  "_55529_",
   "_55533_",
+  "_58518_",
+  "_58523_",
+  "_58529_",
+  "_58535_",
+  "_58538_",
+  "_58542_",
+  "_58548_",
+  "_58552_",
+  "_58556_",
+  "_58559_",
+  "_58562_",
+  "_58565_",
+  "_58568_",
+  "_58571_",
+  "_58575_",
+  "_58578_",
+  "_58581_",
+  "_58585_",
+  "_58589_",
+  "_58592_",
+  "_58595_",
+  "_58598_",
+  "_58601_",
+  "_58604_",
+  "_58607_",
+  "_58610_",
+  "_58613_",
   "_74196_",
   "_74197_",
   "_74198_",
   "_74199_",
+  "_74200_",
+  "_74201_",
+  "_74202_",
+  "_74203_",
+  "_74204_",
+  "_74205_",
+  "_74206_",
+  "_74207_",
+  "_74208_",
+  "_74211_",
   "_74271_",
   "_74272_",
   "_74273_",
@@ -31,20 +70,183 @@ except = [
   "_74277_",
   "_74290_",
   "_74304_",
+  "_74350_",
   "_77332_",
   "_77333_",
   "_77334_",
+  "_77335_",
+  "_77336_",
+  "_77337_",
+  "_77359_",
   "_77360_",
   "_77361_",
   "_77374_",
   "_77375_",
   "_77376_",
   "_77472_",
+  "hold10616",
+  "hold10617",
+  "hold10619",
+  "hold10620",
+  "hold10622",
+  "hold10623",
+  "hold10625",
+  "hold10626",
+  "hold10628",
+  "hold10629",
+  "hold10631",
+  "hold10632",
+  "hold10634",
+  "hold10635",
+  "hold10637",
+  "hold10638",
+  "hold10643",
+  "hold10644",
+  "hold10646",
+  "hold10647",
+  "hold10652",
+  "hold10653",
+  "hold10655",
+  "hold10656",
+  "hold10658",
+  "hold10659",
+  "hold10664",
+  "hold10665",
+  "hold10667",
+  "hold10668",
+  "hold10670",
+  "hold10671",
+  "hold10673",
+  "hold10674",
+  "hold10676",
+  "hold10677",
+  "hold10679",
+  "hold10680",
+  "hold10682",
+  "hold10683",
+  "hold10685",
+  "hold10686",
+  "hold10688",
+  "hold10689",
+  "hold10691",
+  "hold10692",
+  "hold10702",
+  "hold10703",
+  "hold10713",
+  "hold10714",
+  "hold10719",
+  "hold10720",
+  "hold10722",
+  "hold10723",
+  "hold10725",
+  "hold10726",
+  "hold10727",
+  "hold10736",
+  "hold10737",
+  "hold10997",
+  "hold10998",
+  "hold10999",
+  "hold11000",
+  "hold11003",
+  "hold11004",
+  "hold11005",
+  "hold11006",
+  "hold11009",
+  "hold11010",
+  "hold11011",
+  "hold11012",
+  "hold11015",
+  "hold11016",
+  "hold11017",
+  "hold11018",
+  "hold11021",
+  "hold11022",
+  "hold11023",
+  "hold11024",
+  "hold11027",
+  "hold11028",
+  "hold11029",
+  "hold11030",
+  "hold11033",
+  "hold11034",
+  "hold11035",
+  "hold11036",
+  "hold11039",
+  "hold11040",
+  "hold11041",
+  "hold11042",
+  "hold11057",
+  "hold11058",
+  "hold11059",
+  "hold11060",
+  "hold11063",
+  "hold11064",
+  "hold11065",
+  "hold11066",
+  "hold11069",
+  "hold11070",
+  "hold11071",
+  "hold11072",
+  "hold11081",
+  "hold11082",
+  "hold11083",
+  "hold11084",
+  "hold11087",
+  "hold11088",
+  "hold11089",
+  "hold11092",
+  "hold11093",
+  "hold11094",
+  "hold11095",
+  "hold11098",
+  "hold11099",
+  "hold11100",
+  "hold11103",
+  "hold11104",
+  "hold11105",
+  "hold11106",
+  "hold11109",
+  "hold11110",
+  "hold11111",
+  "hold11114",
+  "hold11115",
+  "hold11116",
+  "hold11119",
+  "hold11120",
+  "hold11121",
+  "hold11122",
+  "hold11129",
+  "hold11130",
+  "hold11131",
+  "hold11134",
+  "hold11135",
+  "hold11136",
+  "hold11139",
+  "hold11140",
+  "hold11153",
+  "hold11154",
+  "hold11162",
+  "hold11163",
+  "hold11175",
+  "hold11176",
+  "hold11179",
+  "hold11180",
+  "hold11183",
+  "hold11184",
+  "hold11187",
+  "hold11206",
+  "hold11207",
   "load_slew7209",
   "wire7208",
   "wire7210",
+  "u_apb_slave.core_reset_seen$_DFF_P_",
+  "u_config_bridge.ready_delay[0]$_SDFFE_PN0P_",
+  "u_config_bridge.ready_delay[1]$_SDFFE_PN0P_",
+  "u_config_bridge.ready_delay[2]$_SDFFE_PN0P_",
+  "u_config_bridge.ready_delay[3]$_SDFFE_PN0P_",
+  "u_config_bridge.ready_delay[4]$_SDFFE_PN0P_",
 ]
-reason = "the ECO of the handshake across a reset removes the gates and repair buffers of the old next-state cones of nine registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them)"
+reason = "the ECO of the handshake across a reset removes the 222 gates and repair buffers of the old next-state cones of 41 registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them), and adds the six registers of the change (core_reset_seen and the five bits of ready_delay) as new clock-tree sinks"
 
 [[mode]]
 name = "func"
