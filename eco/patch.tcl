@@ -448,7 +448,93 @@ foreach inst $new_flops {
   puts "stitched [$inst getName] into chain $shortest ahead of [$next getName], $how"
 }
 
-if {$link_buffers > 0} {
+# Buffer the new nets that spread over the die, as the flow's repair buffered the nets that
+# they replace: the first sign-off of the ECO found a NAND2x1 of the new logic driving the
+# enables of the five copies of the capture clock gate, 158 um apart, at 465 ps of slew
+# against 320 ps, where release 1.0 had three BUFx6f. The resizer cannot do this here, since it
+# refuses to buffer a net whose loads it must not touch. A new net whose pins span more than
+# ECO_BUFFER_SPAN_UM gets a buffer beside its driver, which drives one buffer for each group of
+# loads that lie farther than ECO_BUFFER_NEAR_UM from the driver, each group within
+# ECO_BUFFER_GROUP_UM of its first load. Nearer loads stay on the driver.
+set units [$block getDbUnitsPerMicron]
+set span_limit [expr {$::env(ECO_BUFFER_SPAN_UM) * $units}]
+set near_limit [expr {$::env(ECO_BUFFER_NEAR_UM) * $units}]
+set group_limit [expr {$::env(ECO_BUFFER_GROUP_UM) * $units}]
+set spread_buffers 0
+proc new_buffer {x y input} {
+  set name "${::prefix}_spread_$::spread_buffers"
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::env(ECO_BUFFER_CELL)] $name]
+  set output [odb::dbNet_create $::block "${::prefix}_spread_net_$::spread_buffers"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set ::new_names $name 1
+  lappend ::new_insts $buffer
+  incr ::spread_buffers
+  return $output
+}
+foreach net [$block getNets] {
+  if {![string match "${prefix}_*" [$net getName]] || [string match "${prefix}_spread_*" [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$driver eq "" || $span <= $span_limit} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $near_limit} {
+      lappend far $iterm
+    }
+  }
+  set trunk [new_buffer $driver_x $driver_y $net]
+  while {[llength $far] > 0} {
+    lassign [[[lindex $far 0] getInst] getLocation] first_x first_y
+    set group {}
+    set rest {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+        lappend group $iterm
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set count [llength $group]
+    set branch [new_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $trunk]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set far $rest
+  }
+  puts "buffered [$net getName] over [format %.1f [expr {double($span) / $units}]] um"
+}
+
+if {$link_buffers > 0 || $spread_buffers > 0} {
   legalize_new_cells
 }
 
@@ -508,6 +594,7 @@ puts $summary "gates_added [llength [dict keys [dict get $plan gates]]]"
 puts $summary "flops_added [llength $new_flops]"
 puts $summary "ties_added $ties"
 puts $summary "scan_link_buffers_added $link_buffers"
+puts $summary "spread_buffers_added $spread_buffers"
 puts $summary "gates_removed $removed"
 puts $summary "inputs_moved $rewired"
 puts $summary "fill_removed $fill"

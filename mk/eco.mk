@@ -12,6 +12,11 @@ ECO_PATCH := eco/$(ECO_NAME).patch
 export ECO_REROUTE ?= touched
 # Delay buffers on a scan link into a new flop from a flop on another clock net
 export ECO_SCAN_LINK_HOLD_BUFFERS ?= 3
+# Buffering of new nets whose pins spread over more than ECO_BUFFER_SPAN_UM (half perimeter)
+export ECO_BUFFER_CELL ?= BUFx6f_ASAP7_75t_L
+export ECO_BUFFER_SPAN_UM ?= 100
+export ECO_BUFFER_NEAR_UM ?= 30
+export ECO_BUFFER_GROUP_UM ?= 50
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 eco_rtl := $(addprefix $(ECO)/source/,$(RTL_FILES))
 
@@ -55,7 +60,7 @@ $(ECO)/reports/eco_plan.json: $(ECO)/stamps/plan
 # The stage writes the name of the flow's last stage before fill, so that the flow's finish
 # stage runs on it unchanged.
 $(ECO)/stamps/patch: $(ECO)/reports/eco_plan.json $(R10_ODB) FORCE
-	$(call stamp,$< $(R10_ODB) eco/patch.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_NAME ECO_REROUTE ECO_SCAN_LINK_HOLD_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC $(lib_vars))
+	$(call stamp,$< $(R10_ODB) eco/patch.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_NAME ECO_REROUTE ECO_SCAN_LINK_HOLD_BUFFERS CTS_DELAY_BUFFER ECO_BUFFER_CELL ECO_BUFFER_SPAN_UM ECO_BUFFER_NEAR_UM ECO_BUFFER_GROUP_UM DRT_END_ITERATION SDC_FUNC $(lib_vars))
 
 $(ECO)/6_3_hold.odb: $(ECO)/stamps/patch
 	cp $(R10_FLOW)/reports/clones.txt $(R10_FLOW)/reports/scan_chains.txt $(ECO)/reports/
