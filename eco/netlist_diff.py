@@ -320,6 +320,56 @@ def main():
         neighbours = [name for name in same_clock if name.rsplit(".", 1)[0] == module] or same_clock
         added_flops[register] = {"instance": new_state[register], "cell": cell, "clock_like": start_state[neighbours[0]]}
 
+    # The registers and ports that a net's cone reads, named as the patterns name them
+    # Random patterns miss a difference that shows only on a rare input, such as a reset term
+    # that a start gate shares with a wide decode of other registers: the first ECO took such a
+    # gate for the core reset of the ready flag's counter, and sign-off's equivalence check
+    # caught it. Two nets are therefore taken as equal only if they also read the same
+    # registers and ports.
+    supports = {id(start): {}, id(new): {}}
+
+    def support(netlist, net):
+        cache = supports[id(netlist)]
+        net = netlist.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in cache:
+                stack.pop()
+                continue
+            if current.startswith("const:"):
+                cache[current] = frozenset()
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                cache[current] = frozenset(["port:" + current])
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            cell, pins = netlist.instances[name]
+            if cell.startswith("TIE"):
+                cache[current] = frozenset()
+                stack.pop()
+                continue
+            if netlist.is_boundary(cell):
+                register = register_name(name)
+                register = netlist.aliases_of_registers.get(register, register)
+                cache[current] = frozenset([f"state:{register}:{pin}"])
+                stack.pop()
+                continue
+            inputs = [netlist.resolve(n) for p, n in pins.items() if netlist.directions[cell][p] == "INPUT"]
+            missing = [n for n in inputs if n not in cache]
+            if missing:
+                stack.extend(missing)
+                continue
+            cache[current] = frozenset().union(*[cache[n] for n in inputs])
+            stack.pop()
+        return cache[net]
+
+    def same(new_net, start_net):
+        return (new.signature(new_net) == start.signature(start_net)
+                and support(new, new_net) == support(start, start_net))
+
     changed = []
     for register in sorted(set(new_state) & set(start_state)):
         new_name, start_name = new_state[register], start_state[register]
@@ -333,7 +383,7 @@ def main():
                 continue
             if pin not in new_pins or pin not in start_pins:
                 sys.exit(f"FAIL netlist_diff: {register} pin {pin} is connected in one netlist only")
-            if new.signature(new_pins[pin]) != start.signature(start_pins[pin]):
+            if not same(new_pins[pin], start_pins[pin]):
                 pins[pin] = new.resolve(new_pins[pin])
         if pins:
             changed.append((register, start_name, new_cell, pins))
@@ -374,14 +424,17 @@ def main():
             candidates = []
             for start_net in start_by_signature[value]:
                 start_net = start.resolve(start_net)
+                if support(start, start_net) != support(new, net):
+                    continue
                 if start_net not in start.driver:
                     return {"port": start_net}
                 name, pin = start.driver[start_net]
                 cell = start.instances[name][0]
                 rank = 0 if start.is_boundary(cell) else 2 if CELL_FUNCTION.sub("", cell) == "BUF" else 1
                 candidates.append((rank, name, pin))
-            candidates.sort()
-            return {"instances": [[name, pin] for _, name, pin in candidates[:16]]}
+            if candidates:
+                candidates.sort()
+                return {"instances": [[name, pin] for _, name, pin in candidates[:16]]}
         if net not in new.driver:
             sys.exit(f"FAIL netlist_diff: port {net} of the new netlist matches nothing in the start netlist")
         name, pin = new.driver[net]
