@@ -18,14 +18,40 @@ start = "$start/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   "_55525_",
+  "_55527_",
+  "_55528_",
   "_55529_",
   "_55533_",
+  "_55596_",
+  "_55597_",
+  "_55598_",
+  "_55623_",
+  "_55624_",
+  "_55625_",
+  "_55626_",
+  "_55627_",
+  "_55628_",
+  "_57527_",
+  "_57528_",
+  "_57529_",
+  "_57537_",
+  "_57539_",
+  "_57540_",
+  "_57541_",
+  "_57542_",
+  "_57543_",
+  "_58509_",
+  "_58510_",
+  "_58515_",
   "_58518_",
   "_58523_",
+  "_58526_",
   "_58529_",
+  "_58532_",
   "_58535_",
   "_58538_",
   "_58542_",
+  "_58545_",
   "_58548_",
   "_58552_",
   "_58556_",
@@ -47,6 +73,7 @@ except = [
   "_58607_",
   "_58610_",
   "_58613_",
+  "_58616_",
   "_74196_",
   "_74197_",
   "_74198_",
@@ -70,7 +97,11 @@ except = [
   "_74277_",
   "_74290_",
   "_74304_",
+  "_74325_",
+  "_74326_",
+  "_74327_",
   "_74350_",
+  "_74351_",
   "_77332_",
   "_77333_",
   "_77334_",
@@ -80,9 +111,12 @@ except = [
   "_77359_",
   "_77360_",
   "_77361_",
+  "_77362_",
   "_77374_",
   "_77375_",
   "_77376_",
+  "_77458_",
+  "_77459_",
   "_77472_",
   "hold10616",
   "hold10617",
@@ -100,16 +134,22 @@ except = [
   "hold10635",
   "hold10637",
   "hold10638",
+  "hold10640",
+  "hold10641",
   "hold10643",
   "hold10644",
   "hold10646",
   "hold10647",
+  "hold10649",
+  "hold10650",
   "hold10652",
   "hold10653",
   "hold10655",
   "hold10656",
   "hold10658",
   "hold10659",
+  "hold10661",
+  "hold10662",
   "hold10664",
   "hold10665",
   "hold10667",
@@ -132,17 +172,30 @@ except = [
   "hold10692",
   "hold10702",
   "hold10703",
+  "hold10705",
+  "hold10706",
   "hold10713",
   "hold10714",
   "hold10719",
   "hold10720",
   "hold10722",
   "hold10723",
+  "hold10724",
   "hold10725",
   "hold10726",
   "hold10727",
   "hold10736",
   "hold10737",
+  "hold10863",
+  "hold10864",
+  "hold10897",
+  "hold10898",
+  "hold10907",
+  "hold10908",
+  "hold10926",
+  "hold10927",
+  "hold10928",
+  "hold10942",
   "hold10997",
   "hold10998",
   "hold10999",
@@ -175,6 +228,14 @@ except = [
   "hold11040",
   "hold11041",
   "hold11042",
+  "hold11045",
+  "hold11046",
+  "hold11047",
+  "hold11048",
+  "hold11051",
+  "hold11052",
+  "hold11053",
+  "hold11054",
   "hold11057",
   "hold11058",
   "hold11059",
@@ -187,6 +248,10 @@ except = [
   "hold11070",
   "hold11071",
   "hold11072",
+  "hold11075",
+  "hold11076",
+  "hold11077",
+  "hold11078",
   "hold11081",
   "hold11082",
   "hold11083",
@@ -227,6 +292,8 @@ except = [
   "hold11154",
   "hold11162",
   "hold11163",
+  "hold11166",
+  "hold11167",
   "hold11175",
   "hold11176",
   "hold11179",
@@ -234,9 +301,12 @@ except = [
   "hold11183",
   "hold11184",
   "hold11187",
+  "hold11205",
   "hold11206",
   "hold11207",
   "load_slew7209",
+  "place4561",
+  "place4562",
   "wire7208",
   "wire7210",
   "u_apb_slave.core_reset_seen$_DFF_P_",
@@ -246,7 +316,7 @@ except = [
   "u_config_bridge.ready_delay[3]$_SDFFE_PN0P_",
   "u_config_bridge.ready_delay[4]$_SDFFE_PN0P_",
 ]
-reason = "the ECO of the handshake across a reset removes the 222 gates and repair buffers of the old next-state cones of 41 registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them), and adds the six registers of the change (core_reset_seen and the five bits of ready_delay) as new clock-tree sinks"
+reason = "the ECO of the handshake across a reset removes the 292 gates and repair buffers of the old next-state cones of 56 registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them), and adds the six registers of the change (core_reset_seen and the five bits of ready_delay) as new clock-tree sinks"
 
 [[mode]]
 name = "func"
