@@ -20,7 +20,7 @@ export ECO_BUFFER_GROUP_UM ?= 50
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 eco_rtl := $(addprefix $(ECO)/source/,$(RTL_FILES))
 
-.PHONY: eco-source eco-synth eco-plan eco-patch eco-finish eco-gds
+.PHONY: eco-source eco-synth eco-plan eco-patch eco-hold eco-finish eco-gds
 
 # The hand-off, sign-off and own-check targets run again with the ECO's folder as their build
 # folder, where these rules would stand twice.
@@ -62,10 +62,24 @@ $(ECO)/reports/eco_plan.json: $(ECO)/stamps/plan
 $(ECO)/stamps/patch: $(ECO)/reports/eco_plan.json $(R10_ODB) FORCE
 	$(call stamp,$< $(R10_ODB) eco/patch.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),ECO_NAME ECO_REROUTE ECO_SCAN_LINK_HOLD_BUFFERS CTS_DELAY_BUFFER ECO_BUFFER_CELL ECO_BUFFER_SPAN_UM ECO_BUFFER_NEAR_UM ECO_BUFFER_GROUP_UM DRT_END_ITERATION SDC_FUNC $(lib_vars))
 
-$(ECO)/6_3_hold.odb: $(ECO)/stamps/patch
+# The script writes 6_3_hold.odb, which is renamed as the input of the hold stage.
+$(ECO)/6_3_eco.odb: $(ECO)/stamps/patch
 	cp $(R10_FLOW)/reports/clones.txt $(R10_FLOW)/reports/scan_chains.txt $(ECO)/reports/
 	FLOW_DIR=flow ECO_START_BUILD=$(R10_FLOW) ECO_BUILD=$(ECO) ECO_PLAN=$(ECO)/reports/eco_plan.json ECO_NAME=$(ECO_NAME) \
 	  $(ECO_OPENROAD) -log $(ECO)/logs/eco_patch.log eco/patch.tcl
+	mv $(ECO)/6_3_hold.odb $@
+
+# The flow's own hold stage, on the ECO's routed database: cells of the hold paths that the
+# ECO's routing left short are swapped to their slower threshold-voltage twin, which has the
+# same footprint and pins, so that no cell moves and no wire changes. The fifth ECO run needed
+# it: a start path into leaf store 0 lost 3.7 ps of hold at FF, to -0.6 ps, beside the new
+# wires.
+$(ECO)/stamps/6_3_hold: $(ECO)/6_3_eco.odb FORCE
+	$(call stamp,$< flow/hold_eco.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl $(sdc_files),HOLD_ECO_MARGIN_PS SETUP_ECO_MARGIN_PS SDC_FUNC $(lib_vars))
+
+$(ECO)/6_3_hold.odb: $(ECO)/stamps/6_3_hold
+	FLOW_BUILD=$(ECO) $(ECO_OPENROAD) -log $(ECO)/logs/6_3_hold.log flow/hold_eco.tcl
+	FLOW_BUILD=$(ECO) HOLD_ECO_APPLY=1 $(ECO_OPENROAD) -log $(ECO)/logs/6_3_hold_apply.log flow/hold_eco.tcl
 
 # Fill, extraction and stream-out
 $(ECO)/stamps/6_3_finish: $(ECO)/6_3_hold.odb FORCE
@@ -80,7 +94,8 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/gds.py
 eco-source: $(ECO)/source/.patched
 eco-synth: $(ECO)/1_synth.v
 eco-plan: $(ECO)/reports/eco_plan.json
-eco-patch: $(ECO)/6_3_hold.odb
+eco-patch: $(ECO)/6_3_eco.odb
+eco-hold: $(ECO)/6_3_hold.odb
 eco-finish: $(ECO)/6_final.odb
 eco-gds: $(ECO)/6_final.gds
 endif
