@@ -12,9 +12,10 @@ ports and registers is specified in the Aurichalcite-SR interface
 specification. These notes tell you how to place, connect, time and test the
 macro.
 
-Figures that come from the routed layout are those of run ``closure``, the
-layout of release 1.0 in the table of runs. The README gives the sign-off
-status of that layout.
+Figures that come from the routed layout are those of run ``release_1_1``,
+the layout of release 1.1 in the table of runs, a functional ECO on the
+layout of release 1.0 (run ``closure``). The README gives the sign-off status
+of that layout.
 
 Views
 -----
@@ -100,7 +101,8 @@ Instantiate the macro without parameters. The LVS netlist adds the ``VDD`` and
 Pins
 ----
 
-The abstract of run ``closure`` measures 156.978 x 202.5 um. Every
+The abstract of run ``release_1_1``, the same as release 1.0's, measures
+156.978 x 202.5 um. Every
 signal pin is a 0.024 um wide shape that reaches 0.24 um into the block from
 its edge. The pins of an edge are spaced 0.864 um apart (18 routing tracks),
 in the order below with bit 0 first, and the group is centred on the core.
@@ -160,8 +162,8 @@ registers, not from the clock pin. The budgets therefore assume that your
 registers on each interface are clocked at the same time as the block's, that
 is, that your clock tree balances the block's clock pins with their insertion
 delay. The Liberty models carry that delay as clock-tree-path arcs on ``clk``
-and ``pclk``. In run ``closure`` the mean arrival of ``clk`` was 494.1 ps
-at SS and 279.7 ps at FF, and that of ``pclk`` 342.5 ps and 184.1 ps. Sign-off requires the clock of every port
+and ``pclk``. In run ``release_1_1`` the mean arrival of ``clk`` was
+494.2 ps at SS and 279.7 ps at FF, and that of ``pclk`` 344.8 ps and 185.3 ps. Sign-off requires the clock of every port
 register to arrive within 5% of the period from the mean (47 ps for ``clk``).
 
 .. list-table::
@@ -345,8 +347,10 @@ clock gate through its test enable. Hold ``rst_n`` and ``presetn`` at 1 while
 the chains shift.
 
 There are eight chains, each from ``scan_in[c]`` to ``scan_out[c]``. In run
-``closure`` they held 7,643 flops, 956 in each of chains 0 to 2 and 955 in each
-of chains 3 to 7. Every scan flop is an ``SDFH``, which has only a QN output,
+``release_1_1`` they hold 7,649 flops, 956 in each chain but chain 5, which
+holds 957; the six registers that release 1.1 added were stitched into
+chains 3 to 7 (release 1.0 had 7,643 flops, 956 in each of chains 0 to 2 and
+955 in each of chains 3 to 7). Every scan flop is an ``SDFH``, which has only a QN output,
 so every flop inverts the shifted data. ``scan_out[c]`` repeats ``scan_in[c]``
 after as many shift cycles as the chain has flops, inverted when that number
 is odd. The reset synchronizers are not on the chains. After the clock tree is
@@ -403,14 +407,14 @@ that margin. A placement halo around the block is your flow's choice.
 
 The specification's limit for the block is a static drop of 3% per rail, taken
 from the M9 pins. The drop of your grid up to those pins adds to it, so the
-SoC budget must cover the sum. In run ``closure`` sign-off measured 0.54%
+SoC budget must cover the sum. In run ``release_1_1`` sign-off measured 0.54%
 (3.78 mV) on ``VDD`` and 0.50% (3.51 mV) on ``VSS`` at 0.7 V. It used the
 power of the whole workload run at TT, 22.6 mW, with 3 mW added for each line buffer and 5 mW for each
 leaf store. That figure averages over the table loading as well, so it is
 lower than the workload figure below.
 
 Idle and workload power come from ``make idle-power`` on the database of run
-``closure``. The check writes a netlist from the routed database and simulates
+``release_1_1``. The check writes a netlist from the routed database and simulates
 it at gate level with Verilator, running the testbench's ``workload`` run (two
 processed frames of 64 x 40 samples) and its ``idle`` run (tables loaded,
 ``ENABLE`` set, the clock running and ``vin_valid`` low for 4,000 cycles).
@@ -428,16 +432,16 @@ estimated from placement, over the window that each run prints.
      - Total (mW)
    * - ``workload``
      - 37,615.064 to 42,576.016
-     - 28.15
+     - 28.16
      - 9.88
-     - 38.03
+     - 38.05
    * - ``idle``
      - 37,414.631 to 41,205.230
-     - 1.023
+     - 1.032
      - 0.516
-     - 1.539
+     - 1.547
 
-Idle standard-cell power in run ``closure`` was 3.6% of the
+Idle standard-cell power in run ``release_1_1`` was 3.7% of the
 workload's, against the specification's limit of 15%.
 
 Estimates and unchecked items
@@ -456,7 +460,7 @@ so both are estimates too.
 The following were not checked:
 
 - In the GDS, DRC and LVS the macros are black boxes with their LEF pins only.
-  In run ``closure`` DRC ran on 68 of the die's 336 windows, as the
+  In run ``release_1_1`` DRC ran on 68 of the die's 336 windows, as the
   sign-off command draws them.
 - The block's edge against your layout, since DRC ran on the block alone.
 - Output hold through the Liberty models, which do not give it.

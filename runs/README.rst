@@ -157,6 +157,51 @@ taps, plus macros.
      - 0
      - 0
      - 7,433 + 9,886
+   * - `eco_1 <release_1_1.rst>`_
+     - ECO, GDS
+     - 2
+     - -557.4
+     - -2,375
+     - -1.5
+     - not reported
+     - not run
+     - 50,249 cells
+   * - `eco_2 <release_1_1.rst>`_
+     - ECO, GDS, sign-off slack
+     - 2
+     - +8.4
+     - 0
+     - -3.9
+     - not reported
+     - not run
+     - 50,249 cells
+   * - `eco_3 <release_1_1.rst>`_
+     - ECO, GDS, sign-off (stopped)
+     - 2
+     - +8.2
+     - 0
+     - +3.1
+     - not reported
+     - not run
+     - 50,261 cells
+   * - `eco_4 <release_1_1.rst>`_
+     - ECO (stopped)
+     - 2
+     - 
+     - 
+     - 
+     - not reported
+     - not run
+     - stopped
+   * - `release_1_1 <release_1_1.rst>`_
+     - ECO, GDS, sign-off, release
+     - 2
+     - @WNS@
+     - 0
+     - @HOLD@
+     - not reported
+     - 0
+     - @AREA@
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3
@@ -171,4 +216,7 @@ The hold figure is the worst FF-corner hold slack after repair (with a 10 ps
 margin up to ``final``, 0 ps before routing and 5 ps after it from the tree
 trials on). The tree trials were judged at the tree stage on placement
 parasitics and were not routed. Both trial runs were made with the flow and RTL of commit
-``5294f8c``, the three-tree run with ``NUM_TREES = 3`` passed to synthesis.
+``5294f8c``, the three-tree run with ``NUM_TREES = 3`` passed to synthesis. The
+ECO runs give the flow's finish-stage figures on extracted parasitics, except
+that the release row is sign-off's; their incremental global route reports no
+overflow figure.

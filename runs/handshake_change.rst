@@ -80,7 +80,8 @@ The last two points fix them.
      - request and acknowledge known at every period
    * - Registers with changed next-state logic (ECO plan)
      - 
-     - see ``runs/release_1_1.rst``
+     - 41 registers and clock-gate enables changed, 6 registers added, 98
+       gates added and 222 removed (``release_1_1.rst``)
 
 After the change, transfers are refused for 31 core cycles longer after a
 core reset (29 ns at 941 ps, 1.3 us at 41.667 ns). The interface

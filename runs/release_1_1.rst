@@ -1,0 +1,340 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 (commit ``2c93ae2``, run ``closure``) with the
+handshake change of ``handshake_change.rst``, brought into the routed release
+1.0 layout by a functional ECO. Its run is ``release_1_1``, at commit
+``0ac9553``, the checkout of the run; the record and the
+per-stage table were committed after it.
+
+.. image:: release_1_1_layout.png
+   :width: 320
+
+How it was built
+----------------
+
+On eight threads, in one build folder that was empty at the start, from a
+clean checkout:
+
+#. ``make release-1-0`` at commit ``7caba2f`` extracted the sources of commit
+   ``2c93ae2`` and built them to GDS with that commit's Makefile in 124
+   minutes. The result was that of release 1.0: setup WNS +7.7 ps at SS, hold
+   +8.8 ps at SS and +3.1 ps at FF, 50,367 cells, no routing marker.
+#. ``make eco-gds`` then ran the ECO five times, each run redone from the
+   stage whose inputs had changed, the checkout brought forward by the
+   commits that the runs below led to.
+#. When the hold stage was added after the fifth run, the patch stage's
+   database was renamed by hand from ``6_3_hold.odb`` to ``6_3_eco.odb``, as
+   the new rule now does after the patch script, so that the patch was not
+   run again; the hold, fill, extraction and stream-out stages then ran by
+   make.
+#. The frozen check's list of removed cells and new clock-tree sinks and the
+   renewed Liberty models were committed from that build, and the checkout
+   was brought forward to them; ``make signoff SIGNOFF_CORES=6
+   SIGNOFF_FLAGS=--record`` then redid no flow or ECO stage, built the
+   hand-off views, ran sign-off, the own checks with their bad inputs, the
+   model check and the per-stage table, and recorded ``runs/signoff.csv``.
+#. Beside it, on the same build folder, ``signoff run
+   signoff/aurichalcite_sr.toml --release -D build=build/eco --out
+   build/eco/signoff_release -j 5``.
+
+So the release was not built in one go from an empty folder at its last
+commit: the start layout and the ECO's synthesis were, and the plan and
+patch stages ran at the commit of the fifth ECO run.
+
+The five ECO runs
+------------------
+
+The first four runs copied the same plan into the same start layout: 41 registers and
+clock-gate enables whose next-state logic changed (the APB side's
+``completion``, ``completion_error``, 28 bits of ``read_data``, ``request``,
+``state`` and the payload clock-gate enable; the bridge's ``ack``,
+``core_ready``, ``response_error``, ``state`` and the capture clock-gate
+enable), 98 new gates, six new registers (``core_reset_seen`` and the five
+bits of ``ready_delay``), 45 register and clock-gate inputs moved to the new
+logic (clones included), and 222 gates and buffers of the old cones removed,
+152 of them ``BUFx2`` repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 36
+
+   * - Run
+     - Setup WNS at SS
+     - Hold WNS at SS
+     - Hold WNS at FF
+     - Cells
+     - Cause and change
+   * - ``eco_1``
+     - -557.4 ps
+     - +9.5 ps
+     - -1.5 ps
+     - 50,249
+     - The new cells were placed at the mean place of the start cells that
+       they connect. A cell that connects only to new cells had none and
+       fell to the core's lower-left corner: most gates of the
+       ``ready_delay`` counter sat there, about 200 um from their
+       registers, and the worst path,
+       from ``ready_delay[0]`` to ``core_ready``, took 474 ps in one OR3
+       driving its wire. Change: place in rounds, counting new cells once
+       placed, without pull from clock, scan enable or nets of more than 24
+       pins, and refine eight times.
+   * - ``eco_2``
+     - +8.4 ps
+     - +0.2 ps
+     - -3.9 ps
+     - 50,249
+     - Sign-off's ``slack`` check on this layout failed only on two scan
+       links into new flops (-3.9 and -3.5 ps at FF, in both modes): four
+       new flops went ahead of a flop of the shortest chains that has
+       another clock net, and the leaf of the flop that drives the link ran
+       46 ps earlier. The shift-mode crossings met hold without the removed
+       hold buffers. Change: a new flop goes ahead of a flop of its own
+       clock gate where the shortest chains hold one, and takes its clock
+       net; otherwise three delay buffers go on its scan link.
+   * - ``eco_3``
+     - +8.2 ps
+     - +8.3 ps
+     - +3.1 ps
+     - 50,261
+     - Two new flops went ahead of a flop of their own clock gate; four got
+       12 link buffers in all. ``make signoff`` on it was stopped after 24
+       minutes, with 23 checks passed (``slack`` 39 of 39, ``frozen``,
+       ``lvs``, ``bench``, ``crossings``, ``routing``, ``power``, ``ir``
+       among them) and three failed. ``electrical``: a NAND2x1 of the new
+       logic drove the enables of the five copies of the capture clock gate,
+       158 um apart, at 465 ps of slew against 320 ps, where the ECO had
+       removed release 1.0's three ``BUFx6f``. ``equiv``: 39 registers, the
+       ready counter, the bridge's ``state[0]`` and ``core_ready`` among
+       them, read a start gate that the plan had taken for the core reset,
+       because it gave the same value on every random pattern; it also
+       decodes the video input's column, which only a proof sees. ``rtl``:
+       3,868 registers differed in its random runs, as that difference
+       spread. Changes: buffer a new net whose pins span more than 100 um
+       (a ``BUFx6f`` beside the driver and one beside each far group of
+       loads), and take a start net for a new one only if it also reads the
+       same registers and ports.
+   * - ``eco_4``
+     - 
+     - 
+     - 
+     - 
+     - The slew change alone, stopped in detailed routing once the
+       equivalence failure was understood, since it kept the same plan.
+   * - ``eco_5``
+     - +6.1 ps
+     - +8.7 ps
+     - -0.6 ps, then +3.1 ps
+     - 50,237
+     - Both changes. The plan now changes 56 registers and clock-gate
+       enables with 139 new gates: besides the 41 of the earlier runs, four
+       more bits of ``read_data``, the bridge's ``leaf_request``,
+       ``node_write``, ``state[3]`` and ``table_write_pending``, and five
+       registers of the video input (``last_column[0:2]``,
+       ``last_column[12]``, ``last_word[2]``), whose new cones read other
+       registers than the start's; 292 gates and buffers of the old cones
+       go. A path of start cells from the bridge's ``table_tree[1]`` into
+       leaf store 0 lost 3.7 ps of hold at FF beside the new wires, to -0.6
+       ps. Change: the flow's own hold stage now follows the patch; it
+       swapped four cells of that path's neighbourhood to their RVT twins
+       (same footprint, no wire changed), and hold at FF came back to +3.1
+       ps. This is the release.
+
+The figures are those of the flow's finish stage on extracted parasitics,
+and for ``eco_2`` also of sign-off's ``slack`` check (``--only slack``).
+
+ECO of run ``eco_5``
+--------------------
+
+The plan (``make eco-plan``, ``build/eco/reports/eco_plan.json``) compared
+the netlist of the patched release 1.0 RTL, synthesized with the release
+settings, with release 1.0's: 56 registers and clock-gate enables changed, 6
+registers are new, and 139 gates make up the new cones. The patch stage
+(``make eco-patch``, summary in ``build/eco/reports/eco_patch_summary.txt``):
+
+- took out the 390,922 fill cells, which the finish stage places again;
+- added the 139 gates and the 6 new registers as ``SDFHx1`` scan flops, and
+  moved 60 register and clock-gate inputs (clones included) to the new
+  logic;
+- removed 292 gates and buffers that drove nothing any more, 191 of them
+  buffers;
+- placed the new cells with every other cell locked: 392 um of legalizing
+  displacement in all for the first placement, at most 13.7 um for one cell;
+- stitched ``core_reset_seen`` into chain 5 ahead of
+  ``u_apb_slave.u_ack_sync.first_stage`` and ``ready_delay[4]`` into chain 5
+  ahead of ``u_config_bridge.leaf_write``, each on the clock net of that
+  flop, and ``ready_delay[0:3]`` into chains 4, 3, 6 and 7 ahead of the
+  nearest flop there, on the clock net of the bridge's ``ack``, each behind
+  three ``BUFx2`` link buffers (12 in all); the chains now hold 956 flops
+  each and 957 in chain 5, 7,649 in all, and the chain report was written
+  again;
+- buffered the one new net that spreads over more than 100 um, the capture
+  clock-gate enable (158 um), with 5 ``BUFx6f``;
+- routed the 346 nets whose pins changed, after an incremental global route,
+  with no marker left.
+
+The hold stage then swapped four cells to RVT (``hold8429``, ``_41261_``,
+``place4889``, ``place4791``), and fill, extraction and stream-out followed.
+
+Verdicts
+--------
+
+``make signoff`` (its sign-off step)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 72 s
+  PASS  structure    7 of 7 items passed, 84 s
+  PASS  design       14 of 14 items passed, 96 s
+  PASS  frozen       6 of 6 items passed, 232 s
+  PASS  placement    4 of 4 items passed, 280 s
+  PASS  grid         7 of 7 items passed, 337 s
+  PASS  lvs          7 of 7 items passed, 376 s
+  PASS  parasitics   3 of 3 items passed, 489 s
+  PASS  electrical   13 of 13 items passed, 489 s
+  PASS  slack        39 of 39 items passed, 491 s
+  PASS  corners      11 of 11 items passed, 493 s
+  PASS  crossings    7 of 7 items passed, 495 s
+  PASS  coverage     3 of 3 items passed, 641 s
+  PASS  bench        16 of 16 items passed, 719 s
+  PASS  equiv        6 of 6 items passed, 719 s
+  PASS  power        4 of 4 items passed, 721 s
+  PASS  routing      5 of 5 items passed, 888 s
+  PASS  macros       11 of 11 items passed, 889 s
+  PASS  ir           2 of 2 items passed, 989 s
+  PASS  clocks       13 of 13 items passed, 1164 s
+  PASS  constrained  19 of 19 items passed, 1164 s
+  PASS  exceptions   3 of 3 items passed, 1164 s
+  PASS  sdc          23 of 23 items passed, 1165 s
+  PASS  rtl          6 of 6 items passed, 1718 s
+  PASS  gatesim      24 of 24 items passed, 1750 s
+  PASS  drc          3 of 3 items passed, 1886 s
+  PASS  mutants      2 of 2 items passed, 1993 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  faults       16 of 16 items passed, 469 s
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS aurichalcite_sr: 31 passed; not applicable: antenna, levels, record
+  PASS reset_xcheck: no control output unknown after either reset (rtl)
+  PASS reset_xcheck: no control output unknown after either reset (netlist)
+  PASS vt_mix: SLVT 9.06% of 50237 cells, at most 32%
+  PASS clone_count: every tree keeps its own copies and the clone list is filled
+
+``signoff run signoff/aurichalcite_sr.toml --release``::
+
+@V2BLOCK@
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``closure`` (release 1.0)
+     - ``release_1_1``
+   * - Setup WNS at SS, TT, FF, ``func``
+     - +7.7, +271.5, +359.3 ps
+     - +6.1, +271.2, +359.3 ps
+   * - Hold WNS at SS, TT, FF, ``func``
+     - +8.8, +7.2, +3.1 ps
+     - +8.7, +7.1, +3.1 ps
+   * - Setup WNS at SS, TT, FF, ``shift``
+     - +5,724 ps at SS
+     - +5,721.6, +5,798.5, +5,840.3 ps
+   * - Hold WNS at SS, TT, FF, ``shift``
+     - +8.8, +7.2, +3.1 ps
+     - +8.7, +7.1, +3.1 ps
+   * - Clock pins over 60 ps at TT
+     - 0, worst 49.7 ps
+     - 0 of 7,661, worst 51.5 ps
+   * - Port skew, sign-off's ``port_skew_ns``
+     - 45.3 ps (``shift``, SS, ``clk``)
+     - 44.1 ps (``shift``, SS, ``clk``, limit 500 ps)
+   * - Port skew at SS, ``func``, ``clk`` and ``pclk``
+     - 14.1 and 32.5 ps
+     - 14.3 and 31.6 ps
+   * - Mean ``clk`` arrival at SS and FF
+     - 494.1 and 279.7 ps
+     - 494.2 and 279.7 ps
+   * - Cells after routing
+     - 50,367
+     - 50,237
+   * - Frozen figures against release 1.0
+     - 
+     - 162 cells added, 292 removed, 4 resized, 0 moved; 700 nets rerouted
+   * - Cell area, macros
+     - 7,433.2 + 9,886 um2
+     - 7,426.2 + 9,886 um2
+   * - Die area, utilization
+     - 31,788 um2, 57.7%
+     - 31,788 um2, 57.6%
+   * - Wire length
+     - 425,695 um
+     - 427,869 um
+   * - Power at TT on the workload, static IR drop on VDD and VSS
+     - 22.6 mW; 0.54% and 0.50%
+     - 22.6 mW; 0.54% (3.78 mV) and 0.50% (3.51 mV)
+   * - Synthesized cells
+     - 44,976
+     - 44,984
+   * - Mutants, all and control
+     - 29 of 30, 18 of 20
+     - 28 of 30, 19 of 20 (one more proved equivalent)
+
+The worst setup path at SS is release 1.0's, from the bridge's
+``node_index[2]`` into a node-record clock-gate enable of tree 0; the worst
+hold path at FF ends at leaf store 0's write data, from a copy of the
+bridge's ``table_tree[1]``. ``equiv`` proved all 7,670 registers, 81 outputs
+and 636 macro inputs equal to the resynthesized netlist, with ``scan_en`` at
+0. ``frozen`` passed with the 292 removed cells and the six new clock-tree
+sinks excepted, and no other change. ``gatesim`` passed all twelve bench
+runs, ``ratio`` among them, on the synthesized and the final netlist from
+four start states each. DRC found no marker beyond the 16 rules that stock
+blocks break too, on 68 of the die's 336 windows.
+
+Own checks and tables
+---------------------
+
+Every own check passed on the release 1.1 layout (``make own-checks
+FLOW_BUILD=build/eco OWN_PLACED=build/eco/6_final.odb
+OWN_NETLIST=build/eco/1_synth.v``):
+
+- ``reset-xcheck``: no control output unknown after either reset, on the RTL
+  and on the synthesized netlist.
+- ``vt-mix``: SLVT 9.06% of 50,237 cells, at most 32%.
+- ``clone-count``: every tree keeps its own copies and the clone list is
+  filled.
+- ``utilization``: 57.6% placed, at most 70%.
+- ``idle-power``: idle 1.0315 mW against 28.1638 mW of workload standard-cell
+  power, 3.7%, at most 15%.
+- ``scan-shift``: 8 chains of 956 to 957 flops shift 1,930 cycles as the
+  rewritten chain report says, the six new flops among them.
+
+``make own-checks-faults`` showed each failing on its bad input:
+``reset-xcheck`` (821 core cycles with an unknown control output),
+``vt-mix`` (a 2% limit), ``clone-count`` (2 problems), ``scan-shift`` (5
+problems, among them chain lengths 955 to 957), ``utilization`` (a 50%
+bound)@IDLEFAULT@.
+
+@MODEL@
+
+Not checked or open
+-------------------
+
+- The release was built in one folder over the commits that the five ECO
+  runs led to, not in one go at its last commit (above).
+- The own checks, their bad inputs, the model check and the per-stage table
+  ran as the same make targets as ``make signoff`` runs them, beside its
+  sign-off step on the same build folder, started once the hand-off views
+  were built, so that they would end within the session; @MAKESIGNOFF@
+- The ECO's netlist comparison is not a proof; ``equiv`` is. The new cones
+  are synthesis cells, unsized apart from one buffered net and the four RVT
+  swaps of the hold stage.
+- The new crossing cones were not held to the flow's 120 ps for test mode;
+  sign-off's ``shift`` hold passes on them.
+- Four new registers sit in their chains next to flops of another clock gate,
+  behind three link buffers each; the scan shift simulation has no cell
+  delays, so those links rest on sign-off's ``shift`` timing.
