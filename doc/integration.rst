@@ -221,14 +221,15 @@ At the top, time the block with its Liberty models, which are written for mode
 ``func`` only. Note the following when you read them:
 
 - They carry no OCV derate, so an input's setup and hold read better than
-  flat timing by up to about 5% of the mean clock arrival. In run ``closure``
-  the largest such difference was 23.2 ps (video-in setup at SS).
+  flat timing by up to about 5% of the mean clock arrival. In run
+  ``release_1_1`` the largest such difference was 23.2 ps (video-in setup at
+  SS).
 - They carry no driving cell, so your timer counts the real driver once.
 - They do not give output hold. Each output has one clock-to-output arc, taken
   from its longest path, so its hold reads too good at the top. Judge output
   hold on the flat netlist with the SPEF and the ``func`` SDC. In run
-  ``closure`` the worst output hold slack at FF was 34.8 ps at ``scan_out[2]``,
-  and 42.1 ps on the detail outputs.
+  ``release_1_1`` the worst output hold slack at FF was 35.5 ps at
+  ``scan_out[2]``, and 42.0 ps on the detail outputs.
 - ``penable``, ``paddr[1:0]`` and ``pprot`` have no arcs, because the block
   does not read them. ``scan_en`` and ``test_mode`` have none, because mode
   ``func`` holds them at 0. The resets have setup arcs only.
@@ -239,7 +240,7 @@ block at SS for setup and at FF for hold. It fails when a model reads worse
 than flat timing by more than 10 ps, or better by more than 10 ps plus 5% of
 the mean clock arrival, which is the share of the derate that the model leaves
 out. Output hold and the resets are reported but not compared. In run
-``closure`` it passed, with the largest difference 23.2 ps against an
+``release_1_1`` it passed, with the largest difference 23.2 ps against an
 allowance of 34.7 ps. ``make model-check-fault`` shows it failing on
 an SS model whose detail-output arcs are 30 ps late.
 

@@ -196,12 +196,12 @@ taps, plus macros.
    * - `release_1_1 <release_1_1.rst>`_
      - ECO, GDS, sign-off, release
      - 2
-     - @WNS@
+     - +6.1
      - 0
-     - @HOLD@
+     - +3.1 (shift +3.1)
      - not reported
      - 0
-     - @AREA@
+     - 7,426 + 9,886
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3

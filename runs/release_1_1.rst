@@ -317,9 +317,23 @@ OWN_NETLIST=build/eco/1_synth.v``):
 ``reset-xcheck`` (821 core cycles with an unknown control output),
 ``vt-mix`` (a 2% limit), ``clone-count`` (2 problems), ``scan-shift`` (5
 problems, among them chain lengths 955 to 957), ``utilization`` (a 50%
-bound)@IDLEFAULT@.
+bound) and ``idle-power`` (a 1% limit).
 
-@MODEL@
+The model check passed on the renewed Liberty models: every compared port
+group lay within its allowance of flat timing, the largest difference 23.2 ps
+(video-in setup at SS) against 34.7 ps, with flat worst setup 6.1 ps at SS
+and hold 3.1 ps at FF, as sign-off's. Its bad input, the SS model's
+clock-to-output arcs of the detail outputs made 30 ps late, was caught
+(detail-out setup 21.4 ps under flat timing). The per-stage table
+(``doc/stage_slack.rst``, generated) found the worst setup slack, 6.1 ps, in
+the node-records row and the worst hold slack, 3.1 ps, in the S9 row, and
+listed 215 copies of 85 cells; the configuration bridge's row has 14.2 ps of
+setup and 8.4 ps of hold, the APB side's 275.4 and 8.5 ps.
+
+The hand-off views were built by ``make handoff FLOW_BUILD=build/eco``; the
+LEF came out the same as release 1.0's, and the SS and FF Liberty models were
+renewed in ``handoff/``, which sign-off's ``rebuilt`` check compared (3 of 3
+items).
 
 Not checked or open
 -------------------
@@ -329,7 +343,8 @@ Not checked or open
 - The own checks, their bad inputs, the model check and the per-stage table
   ran as the same make targets as ``make signoff`` runs them, beside its
   sign-off step on the same build folder, started once the hand-off views
-  were built, so that they would end within the session; @MAKESIGNOFF@
+  were built, so that they would end within the session; ``make signoff`` was stopped once its sign-off step had ended, when it
+  began the same own checks a second time.
 - The ECO's netlist comparison is not a proof; ``equiv`` is. The new cones
   are synthesis cells, unsized apart from one buffered net and the four RVT
   swaps of the hold stage.
