@@ -223,7 +223,46 @@ Verdicts
 
 ``signoff run signoff/aurichalcite_sr.toml --release``::
 
-@V2BLOCK@
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  rebuilt      3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 78 s
+  PASS  structure    7 of 7 items passed, 89 s
+  PASS  design       14 of 14 items passed, 121 s
+  PASS  placement    4 of 4 items passed, 224 s
+  PASS  frozen       6 of 6 items passed, 264 s
+  PASS  crossings    7 of 7 items passed, 343 s
+  PASS  parasitics   3 of 3 items passed, 383 s
+  PASS  electrical   13 of 13 items passed, 383 s
+  PASS  slack        39 of 39 items passed, 384 s
+  PASS  corners      11 of 11 items passed, 384 s
+  PASS  lvs          7 of 7 items passed, 405 s
+  PASS  grid         7 of 7 items passed, 560 s
+  PASS  equiv        6 of 6 items passed, 588 s
+  PASS  power        4 of 4 items passed, 736 s
+  PASS  constrained  19 of 19 items passed, 777 s
+  PASS  clocks       13 of 13 items passed, 777 s
+  PASS  exceptions   3 of 3 items passed, 777 s
+  PASS  sdc          23 of 23 items passed, 777 s
+  PASS  macros       11 of 11 items passed, 953 s
+  PASS  coverage     3 of 3 items passed, 982 s
+  PASS  bench        16 of 16 items passed, 1099 s
+  PASS  ir           2 of 2 items passed, 1264 s
+  PASS  routing      5 of 5 items passed, 1448 s
+  PASS  rtl          6 of 6 items passed, 2026 s
+  PASS  gatesim      24 of 24 items passed, 2177 s
+  PASS  drc          3 of 3 items passed, 2201 s
+  PASS  mutants      2 of 2 items passed, 2354 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  (faults and record still running when this record was landed)
+
+The release run had passed every check but ``faults`` and ``record`` when the
+session had to land: 30 checks passed, none failed. Its ``faults`` check, with
+the 17 planted faults and the two slow ones of a release among them, was still
+running (the 16 faults of ``make signoff`` had passed); so ``--release`` has
+no verdict line in this record, and release 1.1 is not released by that
+command yet.
 
 Figures
 -------
