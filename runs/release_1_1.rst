@@ -221,48 +221,53 @@ Verdicts
   PASS vt_mix: SLVT 9.06% of 50237 cells, at most 32%
   PASS clone_count: every tree keeps its own copies and the clone list is filled
 
-``signoff run signoff/aurichalcite_sr.toml --release``::
+``signoff run signoff/aurichalcite_sr.toml --release -D build=build/eco --out
+build/eco/signoff_release -j 5``, run again at commit ``feccf45`` on the
+same build folder, whose first run had been stopped in its ``faults`` check
+by the end of a session (94 minutes)::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  rebuilt      3 of 3 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  size         2 of 2 items passed, 78 s
-  PASS  structure    7 of 7 items passed, 89 s
-  PASS  design       14 of 14 items passed, 121 s
-  PASS  placement    4 of 4 items passed, 224 s
-  PASS  frozen       6 of 6 items passed, 264 s
-  PASS  crossings    7 of 7 items passed, 343 s
-  PASS  parasitics   3 of 3 items passed, 383 s
-  PASS  electrical   13 of 13 items passed, 383 s
-  PASS  slack        39 of 39 items passed, 384 s
-  PASS  corners      11 of 11 items passed, 384 s
-  PASS  lvs          7 of 7 items passed, 405 s
-  PASS  grid         7 of 7 items passed, 560 s
-  PASS  equiv        6 of 6 items passed, 588 s
-  PASS  power        4 of 4 items passed, 736 s
-  PASS  constrained  19 of 19 items passed, 777 s
-  PASS  clocks       13 of 13 items passed, 777 s
-  PASS  exceptions   3 of 3 items passed, 777 s
-  PASS  sdc          23 of 23 items passed, 777 s
-  PASS  macros       11 of 11 items passed, 953 s
-  PASS  coverage     3 of 3 items passed, 982 s
-  PASS  bench        16 of 16 items passed, 1099 s
-  PASS  ir           2 of 2 items passed, 1264 s
-  PASS  routing      5 of 5 items passed, 1448 s
-  PASS  rtl          6 of 6 items passed, 2026 s
-  PASS  gatesim      24 of 24 items passed, 2177 s
-  PASS  drc          3 of 3 items passed, 2201 s
-  PASS  mutants      2 of 2 items passed, 2354 s
+  PASS  size         2 of 2 items passed, 87 s
+  PASS  structure    7 of 7 items passed, 103 s
+  PASS  design       14 of 14 items passed, 140 s
+  PASS  frozen       6 of 6 items passed, 253 s
+  PASS  placement    4 of 4 items passed, 254 s
+  PASS  grid         7 of 7 items passed, 359 s
+  PASS  crossings    7 of 7 items passed, 373 s
+  PASS  parasitics   3 of 3 items passed, 441 s
+  PASS  electrical   13 of 13 items passed, 441 s
+  PASS  slack        39 of 39 items passed, 443 s
+  PASS  corners      11 of 11 items passed, 443 s
+  PASS  lvs          7 of 7 items passed, 449 s
+  PASS  clocks       13 of 13 items passed, 783 s
+  PASS  constrained  19 of 19 items passed, 783 s
+  PASS  exceptions   3 of 3 items passed, 783 s
+  PASS  sdc          23 of 23 items passed, 784 s
+  PASS  power        4 of 4 items passed, 1083 s
+  PASS  macros       11 of 11 items passed, 1083 s
+  PASS  routing      5 of 5 items passed, 1198 s
+  PASS  bench        16 of 16 items passed, 1276 s
+  PASS  equiv        6 of 6 items passed, 1290 s
+  PASS  ir           2 of 2 items passed, 1301 s
+  PASS  coverage     3 of 3 items passed, 1378 s
+  PASS  rtl          6 of 6 items passed, 1713 s
+  PASS  gatesim      24 of 24 items passed, 2357 s
+  PASS  drc          3 of 3 items passed, 2425 s
+  PASS  mutants      2 of 2 items passed, 2588 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        4 of 4 items passed, 0 s
-  (faults and record still running when this record was landed)
+  PASS  faults       18 of 18 items passed, 3029 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS aurichalcite_sr: 32 passed; not applicable: antenna, levels
 
-The release run had passed every check but ``faults`` and ``record`` when the
-session had to land: 30 checks passed, none failed. Its ``faults`` check, with
-the 17 planted faults and the two slow ones of a release among them, was still
-running (the 16 faults of ``make signoff`` had passed); so ``--release`` has
-no verdict line in this record, and release 1.1 is not released by that
-command yet.
+The release run's ``faults`` check caught all 18 planted faults, the 16 of
+``make signoff`` and the two slow ones of a release (the idle-power and
+scan-shift faults), and ``record`` compared 22 figures with ``runs/signoff.csv``
+within its tolerance. Commit ``feccf45`` changed only records after
+``0ac9553``, so the run read the same sources, constraints, views and
+frozen lists.
 
 Figures
 -------
