@@ -202,6 +202,15 @@ taps, plus macros.
      - not reported
      - 0
      - 7,426 + 9,886
+   * - `release_1_1_clean <release_1_1.rst>`_
+     - release 1.0, ECO, GDS, sign-off, release, from an empty folder
+     - 2
+     - +6.1
+     - 0
+     - +3.1 (shift +3.1)
+     - not reported
+     - 0
+     - 7,426 + 9,886
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3

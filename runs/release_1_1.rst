@@ -3,15 +3,54 @@ Release 1.1
 
 Release 1.1 is release 1.0 (commit ``2c93ae2``, run ``closure``) with the
 handshake change of ``handshake_change.rst``, brought into the routed release
-1.0 layout by a functional ECO. Its run is ``release_1_1``, at commit
-``0ac9553``, the checkout of the run; the record and the
-per-stage table were committed after it.
+1.0 layout by a functional ECO. The release is commit ``feccf45``, built by
+one ``make signoff`` from a clean checkout with an empty build folder (run
+``release_1_1_clean``, below). The ECO was developed in run ``release_1_1``,
+at checkout ``0ac9553``; the clean build repeated that run exactly, so every
+figure of this record holds for both runs.
 
 .. image:: release_1_1_layout.png
    :width: 320
 
-How it was built
-----------------
+The release build
+-----------------
+
+Run ``release_1_1_clean``: a clone of the repository at commit ``feccf45``,
+whose build folder was a link to an empty folder, and on eight threads::
+
+  make signoff SIGNOFF_CORES=6
+
+It ran to its end in 242 minutes and exited 0:
+
+#. The ECO's synthesis of the new RTL (3 minutes), then ``make release-1-0``,
+   which built release 1.0 from the sources of commit ``2c93ae2`` to GDS in
+   131 minutes.
+#. The ECO plan and patch (17 minutes), the hold stage (3 minutes), fill,
+   extraction and stream-out (3 minutes). The plan, the list of removed
+   cells, the patch summary and the hold stage's four swaps came out as in
+   run ``release_1_1``.
+#. The hand-off views (8 minutes). The LEF and the SS and FF Liberty models
+   are the same, byte for byte, as those committed in ``handoff/``.
+#. The sign-off step (41 minutes): ``SIGNOFF PASS`` with 32 checks, ``record``
+   among them, since ``runs/signoff.csv`` was there to compare (Verdicts,
+   below).
+#. The own checks and their bad inputs, the model check and its bad input,
+   and the per-stage table (35 minutes). Every own check passed and failed on
+   its bad input with the figures below. The per-stage table came out the
+   same as ``doc/stage_slack.rst``.
+
+``signoff run signoff/aurichalcite_sr.toml --release -D build=build/eco --out
+build/eco/signoff_release -j 5`` started on the same build once the sign-off
+step had begun (Verdicts, below).
+
+The build is the one of run ``release_1_1``: the routed DEF and the final
+netlist are the same byte for byte, the GDS is the same apart from its time
+stamps, the synthesized netlists differ only in the paths of their source
+attributes, and every figure in sign-off's report (111) is the same apart
+from the bench's run time.
+
+How run ``release_1_1`` was built
+---------------------------------
 
 On eight threads, in one build folder that was empty at the start, from a
 clean checkout:
@@ -38,9 +77,8 @@ clean checkout:
    signoff/aurichalcite_sr.toml --release -D build=build/eco --out
    build/eco/signoff_release -j 5``.
 
-So the release was not built in one go from an empty folder at its last
-commit: the start layout and the ECO's synthesis were, and the plan and
-patch stages ran at the commit of the fifth ECO run.
+So run ``release_1_1`` was not built in one go from an empty folder at its
+last commit; run ``release_1_1_clean`` was, and gave the same build.
 
 The five ECO runs
 ------------------
@@ -179,95 +217,106 @@ The hold stage then swapped four cells to RVT (``hold8429``, ``_41261_``,
 Verdicts
 --------
 
-``make signoff`` (its sign-off step)::
+Run ``release_1_1_clean``, ``make signoff`` (its sign-off step, then the own
+checks, the model check and the per-stage table; the lines of the bad inputs
+are in the run's log)::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  rebuilt      3 of 3 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  size         2 of 2 items passed, 72 s
-  PASS  structure    7 of 7 items passed, 84 s
-  PASS  design       14 of 14 items passed, 96 s
-  PASS  frozen       6 of 6 items passed, 232 s
-  PASS  placement    4 of 4 items passed, 280 s
-  PASS  grid         7 of 7 items passed, 337 s
-  PASS  lvs          7 of 7 items passed, 376 s
-  PASS  parasitics   3 of 3 items passed, 489 s
-  PASS  electrical   13 of 13 items passed, 489 s
-  PASS  slack        39 of 39 items passed, 491 s
-  PASS  corners      11 of 11 items passed, 493 s
-  PASS  crossings    7 of 7 items passed, 495 s
-  PASS  coverage     3 of 3 items passed, 641 s
-  PASS  bench        16 of 16 items passed, 719 s
-  PASS  equiv        6 of 6 items passed, 719 s
-  PASS  power        4 of 4 items passed, 721 s
-  PASS  routing      5 of 5 items passed, 888 s
-  PASS  macros       11 of 11 items passed, 889 s
-  PASS  ir           2 of 2 items passed, 989 s
-  PASS  clocks       13 of 13 items passed, 1164 s
-  PASS  constrained  19 of 19 items passed, 1164 s
-  PASS  exceptions   3 of 3 items passed, 1164 s
-  PASS  sdc          23 of 23 items passed, 1165 s
-  PASS  rtl          6 of 6 items passed, 1718 s
-  PASS  gatesim      24 of 24 items passed, 1750 s
-  PASS  drc          3 of 3 items passed, 1886 s
-  PASS  mutants      2 of 2 items passed, 1993 s
+  PASS  size         2 of 2 items passed, 80 s
+  PASS  structure    7 of 7 items passed, 100 s
+  PASS  design       14 of 14 items passed, 110 s
+  PASS  frozen       6 of 6 items passed, 321 s
+  PASS  bench        16 of 16 items passed, 352 s
+  PASS  placement    4 of 4 items passed, 362 s
+  PASS  lvs          7 of 7 items passed, 485 s
+  PASS  electrical   13 of 13 items passed, 549 s
+  PASS  parasitics   3 of 3 items passed, 551 s
+  PASS  corners      11 of 11 items passed, 554 s
+  PASS  slack        39 of 39 items passed, 554 s
+  PASS  coverage     3 of 3 items passed, 586 s
+  PASS  equiv        6 of 6 items passed, 601 s
+  PASS  grid         7 of 7 items passed, 698 s
+  PASS  power        4 of 4 items passed, 823 s
+  PASS  crossings    7 of 7 items passed, 881 s
+  PASS  exceptions   3 of 3 items passed, 935 s
+  PASS  constrained  19 of 19 items passed, 935 s
+  PASS  clocks       13 of 13 items passed, 936 s
+  PASS  sdc          23 of 23 items passed, 936 s
+  PASS  routing      5 of 5 items passed, 1300 s
+  PASS  macros       11 of 11 items passed, 1366 s
+  PASS  ir           2 of 2 items passed, 1397 s
+  PASS  rtl          6 of 6 items passed, 1814 s
+  PASS  gatesim      24 of 24 items passed, 1994 s
+  PASS  drc          3 of 3 items passed, 2048 s
+  PASS  mutants      2 of 2 items passed, 2128 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        4 of 4 items passed, 0 s
-  PASS  faults       16 of 16 items passed, 469 s
-  N/A   record       20 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS aurichalcite_sr: 31 passed; not applicable: antenna, levels, record
+  PASS  faults       16 of 16 items passed, 354 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS aurichalcite_sr: 32 passed; not applicable: antenna, levels
   PASS reset_xcheck: no control output unknown after either reset (rtl)
   PASS reset_xcheck: no control output unknown after either reset (netlist)
   PASS vt_mix: SLVT 9.06% of 50237 cells, at most 32%
   PASS clone_count: every tree keeps its own copies and the clone list is filled
+  PASS utilization: placed utilization 57.6%, at most 70%
+  PASS idle_power: idle is 3.7% of the workload standard-cell power, at most 15%
+  PASS scan_shift: 8 chains of 956 to 957 flops shift 1930 cycles as the report says (261 s)
+  PASS model_check: every compared port group lies within 10 ps of flat timing, beside the 5% derate on the clock arrival
+  PASS stage_slack: wrote build/eco/stage_slack/stage_slack.rst: 21 groups, 215 copies of 85 cells
 
-``signoff run signoff/aurichalcite_sr.toml --release -D build=build/eco --out
-build/eco/signoff_release -j 5``, run again at commit ``feccf45`` on the
-same build folder, whose first run had been stopped in its ``faults`` check
-by the end of a session (94 minutes)::
+Run ``release_1_1_clean``, ``signoff run signoff/aurichalcite_sr.toml --release
+-D build=build/eco --out build/eco/signoff_release -j 5`` on the same build::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  rebuilt      3 of 3 items passed, 0 s
   N/A   antenna      the kit has no antenna rules
-  PASS  size         2 of 2 items passed, 87 s
-  PASS  structure    7 of 7 items passed, 103 s
-  PASS  design       14 of 14 items passed, 140 s
-  PASS  frozen       6 of 6 items passed, 253 s
-  PASS  placement    4 of 4 items passed, 254 s
-  PASS  grid         7 of 7 items passed, 359 s
-  PASS  crossings    7 of 7 items passed, 373 s
-  PASS  parasitics   3 of 3 items passed, 441 s
-  PASS  electrical   13 of 13 items passed, 441 s
-  PASS  slack        39 of 39 items passed, 443 s
-  PASS  corners      11 of 11 items passed, 443 s
-  PASS  lvs          7 of 7 items passed, 449 s
-  PASS  clocks       13 of 13 items passed, 783 s
-  PASS  constrained  19 of 19 items passed, 783 s
-  PASS  exceptions   3 of 3 items passed, 783 s
-  PASS  sdc          23 of 23 items passed, 784 s
-  PASS  power        4 of 4 items passed, 1083 s
-  PASS  macros       11 of 11 items passed, 1083 s
-  PASS  routing      5 of 5 items passed, 1198 s
-  PASS  bench        16 of 16 items passed, 1276 s
-  PASS  equiv        6 of 6 items passed, 1290 s
-  PASS  ir           2 of 2 items passed, 1301 s
-  PASS  coverage     3 of 3 items passed, 1378 s
-  PASS  rtl          6 of 6 items passed, 1713 s
-  PASS  gatesim      24 of 24 items passed, 2357 s
-  PASS  drc          3 of 3 items passed, 2425 s
-  PASS  mutants      2 of 2 items passed, 2588 s
+  PASS  size         2 of 2 items passed, 89 s
+  PASS  structure    7 of 7 items passed, 106 s
+  PASS  design       14 of 14 items passed, 129 s
+  PASS  frozen       6 of 6 items passed, 295 s
+  PASS  grid         7 of 7 items passed, 340 s
+  PASS  placement    4 of 4 items passed, 361 s
+  PASS  crossings    7 of 7 items passed, 428 s
+  PASS  electrical   13 of 13 items passed, 473 s
+  PASS  parasitics   3 of 3 items passed, 475 s
+  PASS  slack        39 of 39 items passed, 476 s
+  PASS  corners      11 of 11 items passed, 476 s
+  PASS  lvs          7 of 7 items passed, 488 s
+  PASS  equiv        6 of 6 items passed, 800 s
+  PASS  coverage     3 of 3 items passed, 803 s
+  PASS  bench        16 of 16 items passed, 1030 s
+  PASS  constrained  19 of 19 items passed, 1246 s
+  PASS  clocks       13 of 13 items passed, 1246 s
+  PASS  exceptions   3 of 3 items passed, 1246 s
+  PASS  sdc          23 of 23 items passed, 1247 s
+  PASS  routing      5 of 5 items passed, 1271 s
+  PASS  macros       11 of 11 items passed, 1427 s
+  PASS  power        4 of 4 items passed, 1528 s
+  PASS  ir           2 of 2 items passed, 1820 s
+  PASS  rtl          6 of 6 items passed, 2132 s
+  PASS  gatesim      24 of 24 items passed, 2151 s
+  PASS  drc          3 of 3 items passed, 2280 s
+  PASS  mutants      2 of 2 items passed, 2430 s
   N/A   levels       no macro is a hardened block with a gds and no netlist
   PASS  goals        4 of 4 items passed, 0 s
-  PASS  faults       18 of 18 items passed, 3029 s
+  PASS  faults       18 of 18 items passed, 2828 s
   PASS  record       22 of 22 items passed, 0 s
   SIGNOFF PASS aurichalcite_sr: 32 passed; not applicable: antenna, levels
 
 The release run's ``faults`` check caught all 18 planted faults, the 16 of
 ``make signoff`` and the two slow ones of a release (the idle-power and
-scan-shift faults), and ``record`` compared 22 figures with ``runs/signoff.csv``
-within its tolerance. Commit ``feccf45`` changed only records after
-``0ac9553``, so the run read the same sources, constraints, views and
-frozen lists.
+scan-shift faults), and ``record`` compared 22 figures with
+``runs/signoff.csv`` within its tolerance.
+
+Run ``release_1_1`` had the same verdicts. Its ``make signoff`` step gave
+``SIGNOFF PASS aurichalcite_sr: 31 passed; not applicable: antenna, levels,
+record``, since it wrote ``runs/signoff.csv`` (``--record``) rather than
+comparing it. Its ``--release`` run was stopped in the ``faults`` check by
+the end of a session; run again at commit ``feccf45`` (records only since
+``0ac9553``) on that build, it gave ``SIGNOFF PASS aurichalcite_sr: 32 passed;
+not applicable: antenna, levels`` in 94 minutes.
 
 Figures
 -------
@@ -382,13 +431,10 @@ items).
 Not checked or open
 -------------------
 
-- The release was built in one folder over the commits that the five ECO
-  runs led to, not in one go at its last commit (above).
-- The own checks, their bad inputs, the model check and the per-stage table
-  ran as the same make targets as ``make signoff`` runs them, beside its
-  sign-off step on the same build folder, started once the hand-off views
-  were built, so that they would end within the session; ``make signoff`` was stopped once its sign-off step had ended, when it
-  began the same own checks a second time.
+- In run ``release_1_1`` the own checks, their bad inputs, the model check
+  and the per-stage table ran beside the sign-off step, and ``make signoff``
+  was stopped once that step had ended. In run ``release_1_1_clean`` they
+  ran inside ``make signoff`` to its end, with the same results.
 - The ECO's netlist comparison is not a proof; ``equiv`` is. The new cones
   are synthesis cells, unsized apart from one buffered net and the four RVT
   swaps of the hold stage.
