@@ -322,5 +322,8 @@ include mk/handoff.mk
 # The release 1.0 layout, which the ECO of release 1.1 starts from
 include mk/release_1_0.mk
 
+# The release 1.1 layout, which the recovery ECO of release 1.2 starts from
+include mk/release_1_1.mk
+
 # The functional ECO of release 1.1 on that layout
 include mk/eco.mk

@@ -30,7 +30,7 @@ uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 

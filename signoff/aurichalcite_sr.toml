@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 build = "build/eco"
-start = "build/release_1_0/build/flow"
+start = "build/release_1_1/build/eco"
 
 [files]
 synth = "$build/1_synth.v"
@@ -326,6 +326,10 @@ sdc = ["flow/constraints/func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/macros/fakeram7_2048x39.sv"]
@@ -380,24 +384,39 @@ output_ns = [0.0, 0.376]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
-# Every port in scan shift, on the 10 ns test clock
+# Every port in scan shift and capture, on the 10 ns test clock
+# In capture the tester drives both resets like the scan inputs, within 40% of the period
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = "presetn"
+modes = ["capture"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
 [[timing.port]]
 name = "vin_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "dout_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
 name = "p*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
@@ -405,7 +424,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
@@ -413,7 +432,7 @@ load_ff = 3
 
 [[timing.port]]
 name = "test_mode"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
