@@ -296,7 +296,7 @@ idle-power:
 # The chains exist from the stitch stage on, so give this check a stitched or later database.
 scan-shift:
 	python3 scripts/scan_shift.py --threads $(OWN_CHECKS_THREADS) --build build/scripts/scan_shift \
-	  $(OWN_PLACED) $(B)/reports/scan_chains.txt
+	  --reference $(OWN_NETLIST) --clones $(B)/reports/clones.txt $(OWN_PLACED) $(B)/reports/scan_chains.txt
 
 own-checks: reset-xcheck reset-xcheck-netlist vt-mix clone-count utilization idle-power scan-shift
 
@@ -310,8 +310,11 @@ own-checks-faults:
 	$(call own_fault,clone_count,python3 scripts/clone_count.py --netlist tests/cases/own_checks/synth_merged.v \
 	  --clones tests/cases/own_checks/clones_empty.txt)
 	$(call own_fault,scan_shift,python3 scripts/scan_shift.py --threads $(OWN_CHECKS_THREADS) \
-	  --build build/scripts/scan_shift_fault $(OWN_PLACED) $(B)/reports/scan_chains.txt \
-	  --fault tests/cases/own_checks/scan_shift_moved_flop.json)
+	  --build build/scripts/scan_shift_fault --reference $(OWN_NETLIST) --clones $(B)/reports/clones.txt \
+	  $(OWN_PLACED) $(B)/reports/scan_chains.txt --fault tests/cases/own_checks/scan_shift_moved_flop.json)
+	$(call own_fault,scan_shift capture,python3 scripts/scan_shift.py --threads $(OWN_CHECKS_THREADS) \
+	  --build build/scripts/scan_capture_fault --reference $(OWN_NETLIST) --clones $(B)/reports/clones.txt \
+	  $(OWN_PLACED) $(B)/reports/scan_chains.txt --fault tests/cases/own_checks/scan_capture_tied_input.json)
 	$(call own_fault,utilization,$(OWN_RUN_OPENROAD_PYTHON) scripts/utilization.py $(OWN_PLACED) --limit 0.50)
 	@# The power case reuses the activity of the last idle-power run, so run own-checks first.
 	$(call own_fault,idle_power,python3 scripts/idle_power.py $(OWN_PLACED) --report-only --limit-pct 1)
