@@ -247,16 +247,16 @@ signoff-function:
 signoff-early: $(B)/4_2_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/4_2_global_place.odb -j $(SIGNOFF_CORES)
 
-# Every check on the layout of the ECO, then the own checks on its final database
+# Every check on the recovered layout, then the own checks on its final database
 # Run the own checks even when sign-off fails, and fail at the end if either did.
 # The hand-off views are built first, since sign-off compares the committed ones with them.
-signoff: build/eco/6_final.gds
-	rm -f build/eco/signoff.failed
-	$(MAKE) handoff FLOW_BUILD=build/eco
-	signoff run $(SIGNOFF_CONFIG) -D build=build/eco --out build/eco/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/eco/signoff.failed
-	$(MAKE) own-checks own-checks-faults FLOW_BUILD=build/eco OWN_PLACED=build/eco/6_final.odb OWN_NETLIST=build/eco/1_synth.v
-	$(MAKE) model-check model-check-fault stage-slack FLOW_BUILD=build/eco
-	test ! -e build/eco/signoff.failed
+signoff: build/recover/6_final.gds
+	rm -f build/recover/signoff.failed
+	$(MAKE) handoff FLOW_BUILD=build/recover
+	signoff run $(SIGNOFF_CONFIG) -D build=build/recover --out build/recover/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/recover/signoff.failed
+	$(MAKE) own-checks own-checks-faults FLOW_BUILD=build/recover OWN_PLACED=build/recover/6_final.odb OWN_NETLIST=build/recover/1_synth.v
+	$(MAKE) model-check model-check-fault stage-slack FLOW_BUILD=build/recover
+	test ! -e build/recover/signoff.failed
 
 # Everything that CI runs
 test ci: model-test signoff-function ci-flow signoff-early
@@ -327,6 +327,7 @@ include mk/release_1_0.mk
 
 # The release 1.1 layout, which the recovery ECO of release 1.2 starts from
 include mk/release_1_1.mk
+include mk/recover.mk
 
 # The functional ECO of release 1.1 on that layout
 include mk/eco.mk

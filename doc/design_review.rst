@@ -172,3 +172,87 @@ specification.
      - Stated in the specification (Test mode): in test mode ``rst_n`` and ``presetn`` must meet the setup and hold times of the scan inputs.
      - Not tested, and sign-off holds both resets inactive in shift mode.
 
+Review of test-mode timing
+--------------------------
+
+The test-mode timing change of release 1.2 was reviewed against the product
+requirements and the interface specification (sections Resets and Test
+mode) in a fresh reading, apart from the work on it. The change adds mode ``capture``
+to sign-off, replaces the flow's ``scan_en`` multicycle and its 120 ps
+crossing stand-in by a hold repair on the sign-off test-mode constraints,
+and brings a recovery ECO on the release 1.1 layout that removes buffers and
+swaps cells to a slower threshold voltage. The constraints, the repair
+stages, the recovery scripts and their make stages, the records of the
+capture-mode and crossing-repair runs, the sign-off configuration and the
+RTL of the clock multiplexer, the clock gate, both synchronizers, the APB
+side and the configuration bridge were read, and five cases were worked
+through them edge by edge: a capture pulse across each crossing between the
+core and the APB side at SS and FF, ``scan_en`` falling before and rising
+after that pulse at the APB payload gate and the flops behind it, each reset
+asserted and released in test mode, a buffer removal that one mode allows
+and another does not, and a slower threshold-voltage twin. No timing was run
+on a routed database, since none had been built for the review. The cell
+delays, slews and library timing checks quoted below come from OpenSTA on
+single cells of the kit's Liberty at the stated load and a 20 to 60 ps input
+slew, without derates. Every other figure is taken from the records and the
+per-stage table of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 33 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - In test mode the APB side runs on ``clk`` through ``sr_clock_mux``, whose ``clk`` leg the tree stage hung at SS on the placement estimate. Before the stand-in, the crossings missed shift hold by 34.3, 27.7 and 29.8 ps at SS, TT and FF (at FF the request into its synchronizer), so the need does not follow the cells from corner to corner. Without the stand-in this hold is repaired in a ``capture`` or ``shift`` session, where setup is timed at 10 ns only. The write data into the merge register (``merged_word``) also missed shift hold, and the same D pins take the leaf word read from the leaf store, the kind of path on which the bridge has its worst functional setup at SS (14.2 ps into ``response_rdata[6]``). A hold buffer on that net adds 27 to 30 ps at SS (BUFx2 at 2 fF) and fails functional setup. A functional re-check that repairs setup as ``flow/eco.tcl`` does (``repair_timing -setup`` without ``-skip_buffer_removal``) can take such a buffer out again, because the functional constraints give a crossing no hold check.
+     - Moderate
+     - Repair test-mode hold where functional setup is seen too. This OpenROAD reads an SDC for each mode (``read_sdc -mode``, ``define_scene``), which serves if the repair honours every scene. Otherwise mark don't-touch, in the test-mode session, the nets whose functional setup at SS is below a set margin, so that the delay goes on the branch that only the crossing uses. Run the functional re-check with ``-skip_buffer_removal`` and end the stage with a test-mode hold check.
+     - Proposed: the full flow with the change in a fresh build folder, then ``signoff run --only timing`` on it, with a report of the functional setup slack at SS of every pin that the test-mode session buffered.
+   * - T2
+     - The last stage (``flow/hold_eco.tcl``) swaps the cells of short setup paths to SLVT, the launching register among them, and keeps a swap unless the worst functional hold falls below its floor or the path gains nothing. Hold between ``clk`` and ``pclk`` is a false path in the functional constraints, so a swap on a cell that a crossing shares, or on a flop that launches a scan link into the other domain, is judged by no session. An SDFHx1 that goes from LVT to SLVT launches 3.8 ps earlier at FF (clock to QN 23.1 against 26.9 ps). The 120 ps stand-in left room for that, and a repair to the real need with a margin of a few ps does not.
+     - Minor
+     - Time the swaps also in a ``capture`` session, at FF at least, and undo those that leave a test-mode hold miss.
+     - Sign-off's hold in ``shift`` and ``capture`` on the flow's build. Proposed: ``eco/recover_time.tcl`` in mode ``capture`` at SS, TT and FF on ``6_3_hold.odb`` at the end of the stage, failing on any hold below 0 ps.
+   * - T3
+     - In ``capture``, ``scan_en`` falls 0 to 4 ns after the last shift edge and rises 0 to 4 ns after the capture edge, counted from the mean arrival of ``clk`` (457.3 ps at SS in run ``capture_r11``). The fall has about 6 ns of setup. The rise binds at the scan flops behind the APB gates, such as the request payload behind ``u_payload_gate``, whose enable reads ``psel`` and the APB state. The APB reset synchronizer is clocked at 500.0 ps, 43 ps after the mean at SS, and the scan-enable hold of an SDFHx1 is 0.5 ps at SS and 2.1 ps at FF, so with the 8 ps uncertainty the ``scan_en`` tree must take at least 51 ps at SS to reach a flop that late. The gate does not bind, because the ICG's scan-enable hold is -21 ps at SS and -13 ps at FF. Before capture mode no check reached these pins, since the flow false-paths hold from ``clk`` to ``pclk`` and setup from ``scan_en`` to ``pclk``, and sign-off held ``scan_en`` constant.
+     - Minor
+     - None needed on release 1.1, whose worst hold in ``capture`` is the functional one. The flow's test-mode session must time these pins, and the ``scan_en`` margin should be recorded, because ``capture_r11`` did not extract it.
+     - Sign-off's ``hold/capture`` at SS, TT and FF. Proposed: the worst ``scan_en`` setup and hold at each corner from the ``capture`` sessions of ``make recover-start``.
+   * - T4
+     - In ``capture`` the tester may release ``presetn`` at the mean arrival of ``clk``. The release reaches the reset pins of ``u_apb_reset_sync`` through one input buffer at 506.4 ps at SS, while their clock arrives through the multiplexer at 500.0 ps and removal needs 32.3 ps. Removal misses by 33.9, 21.2 and 12.3 ps at SS, TT and FF. ``rst_n`` meets removal into its synchronizers with 19.2 ps or more.
+     - Moderate
+     - The recovery patch, not yet run, puts four BUFx2 ahead of the two reset pins only. They add about 110 to 120 ps at SS and 63 to 70 ps at FF, well above the need, and the release into the bypass leg is not delayed. The synchronizer's output is bypassed in test mode and its flops are not on the chains, so the miss would not change a test, but the buffers keep the constraints free of an exception.
+     - ``make recover-patch-time``, whose check requires ``capture`` hold at each corner to reach the least hold that the other modes had on release 1.1, and sign-off's ``removal/capture`` at SS, TT and FF.
+   * - T5
+     - ``test_mode`` is constant in every mode, so no mode times the switch of ``sr_clock_mux`` between ``clk`` and ``pclk``, which can cut an APB clock pulse short. The reset synchronizers are not on the chains and keep whatever the test left in them. The specification asks for both resets at power-up only, so after a scan test the block may start with the APB side in any state.
+     - Minor
+     - State in the specification (Test mode) that ``test_mode`` changes only while both resets are asserted, and that both stay asserted for four cycles of each clock after it falls, as at power-up.
+     - Proposed: a bench case that starts in test mode, returns to functional mode with the resets as stated, and checks a frame and a transfer against the model.
+   * - T6
+     - ``eco/recover_plan.py`` judges each removal on the start layout alone. Take a driver ahead of two hold buffers in series. Removing the first moves only the second buffer's input onto the driver, and the second is judged against the setup slack of the first, which goes too. With both removed the driver takes the whole load, which no setup check saw, and nothing checks the slew and capacitance of the joined net before sign-off.
+     - Minor
+     - Every timing session on the patched and the recovered layout counts slew and capacitance misses, and ``eco/recover_check.py`` fails if any mode and corner has more than release 1.1 had. The setup of the remaining driver is judged by the full re-time, not by the plan.
+     - ``make recover-patch-time`` (the worst setup of each of the nine sessions no worse than release 1.1's) and sign-off's ``electrical``. Proposed: ``report_check_types -max_slew -max_capacitance -violators`` in each session on the patched layout.
+   * - T7
+     - The plan removes buffers down to the corner's floor plus 3 ps, 6.1 ps at FF, at the fakeram inputs as well. Those inputs needed about 50 ps of delay at every corner, and their hold rests on a typical-only view with a 10% derate, so the margin left there is an estimate that no sign-off corner can confirm.
+     - Minor
+     - ``eco/recover_plan.py`` keeps every buffer with a path that ends on a macro pin.
+     - Nothing can, while the macros have only a typical view. Proposed: the plan's summary lists the removed buffers that reach a macro pin.
+   * - T8
+     - A slower twin on a clock buffer moves its branch later. A BUFx4 driving a 12 fF leaf takes 47.0 ps at SS and 27.2 ps at FF as LVT, and 59.8 and 32.7 ps as RVT. Setup at SS allows that wherever the leaf's outgoing paths have 13 to 14 ps, while every path into the leaf from another branch loses 5 to 6 ps of hold at FF, against a worst of 3.1 ps.
+     - Moderate
+     - Already handled in ``eco/recover_vt.tcl``. Registers, clock gates and every cell with a pin on a net of type CLOCK are left out, and ``insert_buffer`` gives its new net the type of the net it splits, so the tree stage's branch and macro delay buffers are left out as well. A slower data cell only lengthens its own paths.
+     - ``make recover-time`` (``eco/recover_check.py`` over the nine sessions) and sign-off's hold at every corner.
+   * - T9
+     - ``eco/recover_vt.tcl`` times the functional mode only, where ``scan_en`` and ``test_mode`` are held by case analysis. The buffers of their trees then have no slack, pass every round's threshold and become RVT in the first rounds. Their setup in ``shift`` and ``capture`` has nanoseconds to spare, but a BUFx8 driving 80 fF has 155 ps of rising slew at SS as RVT against 128 ps as LVT, about a fifth more. The worst data slew of run ``release`` was 312.4 ps against 320 ps, on a clock gate's test enable of the ``scan_en`` tree, so such a net fails sign-off's ``electrical``.
+     - Moderate
+     - ``eco/recover_vt.tcl`` swaps a cell only where its slack in the functional session is finite and its output edge at SS is at most 160 ps (half the Liberty limit), and fails a round that adds a slew or capacitance miss.
+     - Sign-off's ``electrical`` on the recovery layout, since ``eco/recover_check.py`` compares slack only. Proposed: ``report_check_types -max_slew -max_capacitance -violators`` at SS at the end of each round.
+   * - T10
+     - The interface specification lists ``scan_en`` and ``test_mode`` as static and gives no figure for the setup and hold of the scan inputs that test-mode resets must meet. The integration notes still say that sign-off holds ``scan_en`` constant, that the tester must hold ``scan_en`` for four ``clk`` cycles around each change, that capture has not been timed, and that both resets have no hold check, which is true in functional mode only. ``capture.sdc`` and the port rows time ``scan_en``, ``rst_n`` and ``presetn`` as inputs on ``clk`` that may change in any test cycle, 0 to 4 ns after the mean arrival at the registers. Read at the 10 ns test clock the four-cycle rule asks for 40 ns, which is not what sign-off checks.
+     - Moderate
+     - Give ``scan_en``, ``rst_n`` and ``presetn`` the clock ``clk`` in test mode in the specification's port table, state the budget once in the integration notes (0 to 4 ns after the mean arrival of ``clk``, 40% of the test period), and remove the four-cycle rule and the statements on capture and on the resets that the change makes wrong.
+     - Sign-off's port rows for ``capture`` hold the SDC to 0 and 4 ns. No run checks the documents, so the text is the fix.

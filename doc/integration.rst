@@ -45,7 +45,7 @@ GDS is missing. The views are written to ``build/flow/handoff``.
      - Netlist for LVS, with every instance and the ``VDD`` and ``VSS`` connections
    * - ``aurichalcite_sr_SS.spef``, ``aurichalcite_sr_FF.spef``
      - Parasitics of the routed block. The kit has one extraction rule set, so both hold the same values.
-   * - ``aurichalcite_sr_func.sdc``, ``aurichalcite_sr_shift.sdc``
+   * - ``aurichalcite_sr_func.sdc``, ``aurichalcite_sr_shift.sdc``, ``aurichalcite_sr_capture.sdc``
      - Constraints of each mode with every value written out, in ps and fF
 
 The repository keeps the LEF and both Liberty models in ``handoff/``. They are
@@ -153,7 +153,7 @@ Clocks and timing
    * - ``pclk``
      - 5 ns (200 MHz)
      - APB side, asynchronous to ``clk``
-   * - ``clk`` in shift
+   * - ``clk`` in test mode
      - 10 ns (100 MHz)
      - Every register, the APB side included (see `Test mode and scan chains`_)
 
@@ -197,22 +197,22 @@ register to arrive within 5% of the period from the mean (47 ps for ``clk``).
      - 0
 
 The scan budget is 40% of the core period. ``rst_n`` and ``presetn`` are
-asserted asynchronously. Each is bounded by 941 ps from its pin with clock
-latency ignored, and has no hold check. The crossings between ``clk`` and
-``pclk`` inside the block are bounded the same way. Port drivers are taken as
+asserted asynchronously. In mode ``func`` each is bounded by 941 ps from its
+pin with clock latency ignored, and has no hold check. The crossings between
+``clk`` and ``pclk`` inside the block are bounded the same way. Port drivers are taken as
 ``BUFx2_ASAP7_75t_R`` and output loads as 3 fF.
 
 The hand-off SDC files time the block on its own, with its netlist and SPEF.
-Each port delay names a register clock pin of the block as its
-``-reference_pin``, the one whose arrival lies nearest the mean at SS and FF,
-which is how the budgets count from the mean arrival. OpenSTA passes no
-rising edge through an ICG whose enable is held at 1, so both files were
-written with the gate enables that are tied to 1 treated as unknown, and the
-shift file also with the test enable of every gate. Those settings are left
-out of the files. If you time the block in OpenSTA, mark the same enables with
-``set_logic_dc`` before you read the SDC, as
+The views of a release built from this configuration carry one file for each
+of the modes ``func``, ``shift`` and ``capture``. Each port delay names a
+register clock pin of the block as its ``-reference_pin``, the one whose
+arrival lies nearest the mean at SS and FF, which is how the budgets count
+from the mean arrival. OpenSTA passes no rising edge through an ICG whose
+enable is held at 1. If you time the block in OpenSTA, mark the gate enables
+that are tied to 1 with ``set_logic_dc`` before you read the SDC, and for the
+shift file also the test enable of every gate, as
 ``scripts/handoff/routed_timing.tcl`` does, or the registers behind them have
-no clock.
+no clock. The files themselves hold no such settings.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -342,10 +342,22 @@ Test mode and scan chains
 
 With ``test_mode`` at 1 the APB side is clocked from ``clk`` through the
 clock multiplexer and the reset synchronizers pass their inputs straight
-through, so one 100 MHz clock on ``clk`` shifts every chain and ``pclk`` is
-not used. ``scan_en`` selects the scan input of every flop and enables every
-clock gate through its test enable. Hold ``rst_n`` and ``presetn`` at 1 while
-the chains shift.
+through, so the test clock on ``clk`` runs every register and ``pclk`` is not
+used. ``scan_en`` selects the scan input of every flop and opens every clock
+gate through its test enable. Your tester must follow the protocol of the
+interface specification, section Test mode:
+
+- Set ``test_mode`` to 1 before the test and hold it until the last unload.
+- Shift with ``scan_en`` at 1 and both resets at 1.
+- For each capture, drop ``scan_en`` after the last shift edge, give one
+  rising edge of ``clk`` with ``scan_en`` at 0, and raise ``scan_en`` again
+  after that edge. Either reset may be asserted for the capture edge, and it
+  must be released after it.
+- Change ``scan_en``, ``scan_in`` and the resets within the scan budget after
+  a rising edge of ``clk``. The block takes each change at the next rising
+  edge.
+- After the test, reset both domains as at power-up and load the tables
+  again.
 
 There are eight chains, each from ``scan_in[c]`` to ``scan_out[c]``. In run
 ``release_1_1`` they hold 7,649 flops, 956 in each chain but chain 5, which
@@ -357,8 +369,9 @@ after as many shift cycles as the chain has flops, inverted when that number
 is odd. The reset synchronizers are not on the chains. After the clock tree is
 built the flow orders each chain by clock leaf, so that neighbours share a
 clock edge, and each chain visits its APB flops in one run. Every build writes
-the order to ``reports/scan_chains.txt`` in its folder, and
-``make scan-shift`` shifts a pattern through all eight chains of the routed
+the order to ``reports/scan_chains.txt`` in its folder. ``make scan-shift``
+shifts a pattern through all eight chains of the routed netlist, captures
+once, unloads, and compares every flop with the next state of the synthesized
 netlist.
 
 .. list-table::
@@ -366,21 +379,27 @@ netlist.
    :widths: 36 64
 
    * - Port
-     - Budget in shift, from the mean arrival of ``clk``
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - Budget in test mode, from the mean arrival of ``clk``
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``, and in capture ``rst_n`` and ``presetn``
      - 4 ns (40% of the test period)
    * - ``vin_*``, ``dout_*``
      - 425 ps in, 375 ps out
    * - APB inputs and outputs
      - 2.5 ns
 
-Sign-off holds ``scan_en`` constant in both modes, 0 in ``func`` and 1 in
-shift. The flow's own timing repair assumes more than that. It gives paths
-from ``scan_en`` four core periods for setup and three for hold, and no setup
-check into the ``pclk`` domain, so that repair does not chase a path that only
-shift uses. Your tester must therefore hold ``scan_en`` for four ``clk``
-cycles around each change. Capture with ``scan_en`` at 0 has been neither
-simulated nor timed as a mode of its own.
+The minimum delay of every port is 0. Sign-off times test mode as two modes.
+Mode ``shift`` holds ``scan_en``, ``rst_n`` and ``presetn`` at 1. Mode
+``capture`` times all three as tester inputs at the budget above, with setup
+and hold to the next rising edge of ``clk``, so every scan enable, clock-gate
+test enable and test-mode reset path is checked for a change in any cycle.
+
+On the layout of release 1.1 (run ``capture_r11``) every timing check of mode
+``capture`` passes except the removal of ``presetn`` at the two flops of the
+APB reset synchronizer, which misses by 33.9 ps at SS, 21.2 ps at TT and
+12.3 ps at FF. In test mode the output of that synchronizer is bypassed, but
+its flops still see the release. The fix, delay buffers on the branch of
+``presetn`` that reaches only those two flops, is part of the recovery ECO,
+which the README lists as open.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional
 mode, except that APB transfers are timed by ``clk``. A reset then acts at
@@ -465,7 +484,8 @@ The following were not checked:
   sign-off command draws them.
 - The block's edge against your layout, since DRC ran on the block alone.
 - Output hold through the Liberty models, which do not give it.
-- Scan capture, and a ``scan_en`` that changes faster than four ``clk``
-  cycles. The scan shift simulation has no cell delays, so shift timing rests
-  on sign-off alone.
+- Scan shift and capture with cell delays. The scan simulation has none, so
+  test-mode timing rests on sign-off alone. Its single capture, run by hand on
+  release 1.1, clocks only the flops whose gates open (3,428 of 7,520
+  registers) and forces the read data of the memories.
 

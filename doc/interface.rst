@@ -31,7 +31,7 @@ Each data input is sampled at the rising edge of its clock.
    * - ``rst_n``
      - in
      - async
-     - Core reset, active low, asserted asynchronously
+     - Core reset, active low, asserted asynchronously. In test mode it bypasses the reset synchronizers and is timed to ``clk``.
    * - ``vin_valid``
      - in
      - ``clk``
@@ -71,7 +71,7 @@ Each data input is sampled at the rising edge of its clock.
    * - ``presetn``
      - in
      - async
-     - APB reset, active low, asserted asynchronously
+     - APB reset, active low, asserted asynchronously. In test mode it bypasses the reset synchronizers and is timed to ``clk``.
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - ``pclk``
@@ -99,11 +99,11 @@ Each data input is sampled at the rising edge of its clock.
    * - ``test_mode``
      - in
      - static
-     - 0 in functional operation; 1 clocks the APB side from ``clk`` and bypasses the reset synchronizers
+     - 1 for the whole of a scan test, which clocks the APB side from ``clk`` and bypasses the reset synchronizers. 0 in functional operation.
    * - ``scan_en``
      - in
-     - static
-     - 0 in functional operation; scan shift enable
+     - ``clk``
+     - In test mode, 1 to shift the chains and 0 for a capture edge. 0 in functional operation.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - ``clk``
@@ -400,7 +400,9 @@ stages without a clear, so every register and clock gate of the domain sees
 the reset assert and release at one clock edge. Let F1 to F4 be the first
 rising edges of ``clk`` after ``rst_n`` falls and E1 to E5 those after it
 rises, and G1 to G4 and Q1 to Q5 the same edges of ``pclk``. For ``presetn``,
-let P1 to P5 be the first rising edges of ``pclk`` after it rises.
+let P1 to P5 be the first rising edges of ``pclk`` after it rises. In test
+mode the reset synchronizers are bypassed, and the resets act as described in
+`Test mode`_.
 
 Core reset
 ~~~~~~~~~~
@@ -525,14 +527,80 @@ When requests meet
 Test mode
 ---------
 
-With ``test_mode`` at 1 the APB domain runs on ``clk`` and the reset
-synchronizers pass their reset input straight through, so that one clock
-shifts all eight scan chains at 100 MHz. ``scan_en`` enables every clock gate.
-With ``scan_en`` at 0 the block then works as in functional mode, except that
-APB transfers are timed by ``clk`` and ``pclk`` is not used, and after a reset
-the first sample is taken at E1 and the APB side takes a transfer at the first
-rising edge of ``clk`` after ``presetn`` rises. A reset then acts at once,
-without the synchronizer stages, so in test mode ``rst_n`` and ``presetn`` must
-meet the setup and hold times of the scan inputs to ``clk``.
-The scan chains are stitched after synthesis, and their order is given in the
-flow's scan report.
+A scan test runs every register of the block on ``clk`` with a period of
+10 ns. With ``test_mode`` at 1 the clock multiplexer clocks the APB side from
+``clk``, so ``pclk`` is not used, and the reset synchronizers pass ``rst_n``
+and ``presetn`` straight to the logic. The eight scan chains run from
+``scan_in[c]`` to ``scan_out[c]``. They are stitched after synthesis, and
+their order is given in the flow's scan report.
+
+A test runs as follows:
+
+1. Set ``test_mode`` to 1 before the first shift edge and keep it at 1 until
+   the last pattern has been unloaded. Hold ``rst_n`` and ``presetn`` at 1.
+2. Shift with ``scan_en`` at 1. At every rising edge of ``clk`` each flop
+   takes its scan input, and every clock gate is open through its test enable.
+3. After the last shift edge, set ``scan_en`` to 0 and apply the capture
+   values of the video and APB inputs. The next rising edge of ``clk`` is the
+   capture edge. There each flop takes its functional next state and each
+   clock gate follows its functional enable, so the flops behind a closed gate
+   keep their state.
+4. After the capture edge, set ``scan_en`` to 1 again. The next rising edge is
+   the first edge of the unload, which can shift in the next pattern at the
+   same time.
+5. After the last unload, assert both resets, set ``test_mode`` to 0 while
+   they are asserted, and release them as at power-up, because the test
+   leaves every register, the reset synchronizers included, in an arbitrary
+   state and no mode times the switch of the clock multiplexer. The
+   chains overwrite the node records, and the leaf stores are clocked while
+   the chains shift and can be written at any address, so load the tables
+   again before a frame is processed.
+
+Each timed input changes no earlier than a rising edge of ``clk`` and no later
+than the scan budget of 4 ns (40% of the period) after it, and the block takes
+the new value at the next rising edge. These times count from the mean arrival
+of ``clk`` at the block's registers, as every port budget does (see the
+Aurichalcite-SR integration notes, section Clocks and timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Port
+     - Shift
+     - Capture edge
+     - Timing
+   * - ``test_mode``
+     - 1
+     - 1
+     - Changes only before and after the test, and is not timed
+   * - ``scan_en``
+     - 1
+     - 0
+     - Falls within the scan budget after the last shift edge, and rises within the scan budget after the capture edge
+   * - ``rst_n``, ``presetn``
+     - 1
+     - 0 or 1
+     - May fall within the scan budget after the last shift edge, and must rise within the scan budget after the capture edge
+   * - ``scan_in[7:0]``
+     - Pattern
+     - Any
+     - Changes within the scan budget after each rising edge
+   * - ``scan_out[7:0]``
+     - Pattern
+     -
+     - Valid from the scan budget before each rising edge until that edge
+   * - ``vin_*``, APB inputs
+     - Any
+     - Capture values
+     - Timed to ``clk`` with their functional budgets
+
+Either reset can be asserted for a capture edge. It reaches the logic of its
+domain without the synchronizer stages, so the registers with a reset take it
+at that edge, and a low ``presetn`` holds ``pready``, ``pslverr`` and
+``prdata`` at 0 while it lasts.
+
+With ``scan_en`` held at 0 the block works as in functional mode, except that
+APB transfers are timed by ``clk``. A reset then acts at once, so after a core
+reset the first sample is taken at E1, and the APB side takes a transfer at
+the first rising edge of ``clk`` after ``presetn`` rises.

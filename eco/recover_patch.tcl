@@ -107,12 +107,27 @@ if {[llength $delay_pins]} {
     $iterm disconnect
     $iterm connect $net
   }
-  detailed_placement -max_displacement {20 2}
+
+  # Legalize the new buffers only, with every other cell locked where it stands
+  set start_status {}
   foreach inst [$block getInsts] {
-    if {[string match recover_reset_delay_* [$inst getName]]} {
+    if {![string match recover_reset_delay_* [$inst getName]]} {
+      dict set start_status [$inst getName] [$inst getPlacementStatus]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} {
+      $inst setPlacementStatus [dict get $start_status $name]
+    } else {
       $inst setPlacementStatus FIRM
     }
   }
+  check_placement -verbose
 }
 puts "added $added reset delay buffers"
 global_connect
@@ -129,13 +144,13 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-global_route -end_incremental
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "[llength $changed] nets to route"
+global_route -end_incremental
 detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $report_dir/detail_route_drc.rpt -verbose 1
 global_connect
 

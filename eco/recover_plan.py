@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -15,7 +16,9 @@ parser.add_argument("--setup-margin", type=float, default=20.0,
 parser.add_argument("--path-limit", type=int, default=400, help="path count at which a search was cut off")
 parser.add_argument("--removals", required=True)
 parser.add_argument("--summary", required=True)
+parser.add_argument("--macro-pattern", default=r"u_macro/", help="endpoints on a macro pin")
 arguments = parser.parse_args()
+macro_pin = re.compile(arguments.macro_pattern)
 floors = {}
 for entry in arguments.hold_floor:
     corner, value = entry.split("=")
@@ -39,6 +42,8 @@ for table in arguments.tables:
                 worst = (fields[1], fields[2], number(fields[3]), number(fields[4]))
             elif fields[0] == "missing":
                 sys.exit(f"FAIL recover_plan: {fields[1]} is not in the database of {table}")
+            elif fields[0] in ("class", "electrical", "port"):
+                continue
             elif fields[0] == "buffer":
                 name, pin_hold, pin_setup, driver_setup = fields[1], *map(number, fields[2:5])
                 entry = {"pin_hold": pin_hold, "driver_setup": driver_setup}
@@ -61,11 +66,14 @@ for key, session in sessions.items():
 
 
 # Decide each buffer alone
-# A session in which no path through the buffer is timed (a scan link in the functional mode)
-# sets no bound.
+# A session in which no path through the buffer is timed (a link between the two clock domains
+# in the functional mode) sets no bound. A buffer whose paths end on a macro pin stays, since
+# the macros have a typical view only and their hold at SS and FF is an estimate.
 def refusal(name):
     for (mode, corner), session in sessions.items():
         entry = session["buffers"][name]
+        if any(macro_pin.search(end) for end in entry.get("ends", {})):
+            return f"ends on a macro pin in {mode} {corner}"
         floor = floors[corner] + arguments.margin
         if entry["driver_setup"] < session["setup"] + arguments.setup_margin:
             return f"setup at its driver in {mode} {corner}"

@@ -46,6 +46,16 @@ foreach side {max min} {
   }
 }
 
+# Count slew and capacitance misses, and time the tester's test-mode inputs
+puts $output [join [list electrical [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]] \t]
+foreach port {scan_en rst_n presetn} {
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -from [get_ports $port] -group_path_count 1 -endpoint_path_count 1] {
+      puts $output [join [list port $side $port [get_full_name [get_property $path endpoint]] [get_property $path slack]] \t]
+    }
+  }
+}
+
 # Time the paths through each candidate buffer
 # A buffer whose output has less hold slack than the floor can never go, so only the others get
 # a path search. Each row gives the buffer's delay on its worst hold path and the hold slack of

@@ -18,7 +18,8 @@ handoff_env = HANDOFF_DATABASE=$(HANDOFF_FROM)/6_final.odb HANDOFF_SPEF=$(HANDOF
 handoff_views := $(HO)/aurichalcite_sr.gds $(HO)/aurichalcite_sr.lef $(HO)/aurichalcite_sr.v $(HO)/aurichalcite_sr.pg.v \
                  $(HO)/aurichalcite_sr_SS.lib $(HO)/aurichalcite_sr_FF.lib \
                  $(HO)/aurichalcite_sr_SS.spef $(HO)/aurichalcite_sr_FF.spef \
-                 $(HO)/aurichalcite_sr_func.sdc $(HO)/aurichalcite_sr_shift.sdc
+                 $(HO)/aurichalcite_sr_func.sdc $(HO)/aurichalcite_sr_shift.sdc \
+                 $(HO)/aurichalcite_sr_capture.sdc
 handoff_committed := aurichalcite_sr.lef aurichalcite_sr_SS.lib aurichalcite_sr_FF.lib
 
 .PHONY: handoff handoff-inputs handoff-update model-check model-check-fault stage-slack

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-build = "build/eco"
+build = "build/recover"
 start = "build/release_1_1/build/eco"
 
 [files]

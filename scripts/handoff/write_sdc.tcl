@@ -3,7 +3,7 @@
 source [file dirname [info script]]/routed_timing.tcl
 set mode $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_OUTPUT)
-set sdc [expr {$mode eq "shift" ? $::env(SDC_SHIFT) : $::env(SDC_FUNC)}]
+set sdc [dict get [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)] $mode]
 
 # Read the mode at both corners
 # The budgets then count from the register whose arrival lies nearest the mean at SS and FF alike.
