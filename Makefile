@@ -256,6 +256,7 @@ signoff: build/recover/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D build=build/recover --out build/recover/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || touch build/recover/signoff.failed
 	$(MAKE) own-checks own-checks-faults FLOW_BUILD=build/recover OWN_PLACED=build/recover/6_final.odb OWN_NETLIST=build/recover/1_synth.v
 	$(MAKE) model-check model-check-fault stage-slack FLOW_BUILD=build/recover
+	$(MAKE) recover-check
 	test ! -e build/recover/signoff.failed
 
 # Everything that CI runs

@@ -9,6 +9,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", nargs="+", required=True, help="timing tables of the start layout")
 parser.add_argument("--final", nargs="+", required=True, help="timing tables of the recovered layout")
 parser.add_argument("--report", required=True)
+parser.add_argument("--new-mode", action="append", default=[],
+                    help="a mode that the start layout was not signed off in: setup must meet, and hold the corner's floor")
+parser.add_argument("--report-only", action="store_true", help="write the comparison without judging it")
 arguments = parser.parse_args()
 
 
@@ -42,7 +45,7 @@ if set(start) != set(final):
 # start layout) must meet with the corner's least hold slack of the modes that met there.
 corner_hold = {}
 for (mode, corner), (setup, hold) in start.items():
-    if hold >= 0:
+    if hold >= 0 and mode not in arguments.new_mode:
         corner_hold[corner] = min(corner_hold.get(corner, math.inf), hold)
 rows = []
 failed = 0
@@ -51,7 +54,9 @@ for key in sorted(start):
     for index, side in enumerate(("setup", "hold")):
         before = start[key][index]
         after = final[key][index]
-        if before >= 0:
+        if mode in arguments.new_mode:
+            floor = corner_hold.get(corner, 0.0) if side == "hold" else 0.0
+        elif before >= 0:
             floor = before
         elif side == "hold":
             floor = corner_hold.get(corner, 0.0)
@@ -71,6 +76,9 @@ with open(arguments.report, "w") as output:
     output.write("mode\tcorner\tside\tstart_ps\tfinal_ps\tfloor_ps\tverdict\n")
     output.write("".join(row + "\n" for row in rows))
 print(open(arguments.report).read(), end="")
+if arguments.report_only:
+    print(f"recover_check: {failed} figures beyond their floor, reported only")
+    sys.exit(0)
 if failed:
     sys.exit(f"FAIL recover_check: {failed} figures beyond their floor")
 print(f"recover_check: all {len(rows)} figures at or within their floor")

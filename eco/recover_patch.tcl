@@ -1,5 +1,8 @@
 # Buffer removal on the routed release 1.1 database
 
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source [file dirname [info script]]/recover_liberty.tcl
+read_recover_liberty SS
 read_db $::env(RECOVER_START)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -6,24 +6,8 @@ set corner $::env(RECOVER_CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1212
-# Sign-off times the clock gates' arcs without their enable condition, so the recovery reads a
-# copy of each sequential library with that condition taken out.
-file mkdir $::env(RECOVER_LIB_DIR)
-foreach lib $::env(LIBS_$corner) {
-  if {[string match *_SEQ_* $lib]} {
-    set copy $::env(RECOVER_LIB_DIR)/[file tail $lib]
-    if {![file exists $copy]} {
-      set text [exec zcat -f $lib]
-      regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text
-      set handle [open $copy.[pid] w]
-      puts -nonewline $handle $text
-      close $handle
-      file rename -force $copy.[pid] $copy
-    }
-    set lib $copy
-  }
-  read_liberty $lib
-}
+source [file dirname [info script]]/recover_liberty.tcl
+read_recover_liberty $corner
 read_db $::env(RECOVER_ODB)
 read_spef $::env(RECOVER_SPEF)
 

@@ -5,17 +5,9 @@ define_corners ss tt ff
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1212
+source [file dirname [info script]]/recover_liberty.tcl
 foreach corner {ss tt ff} {
-  foreach lib $::env(LIBS_[string toupper $corner]) {
-    if {[string match *_SEQ_* $lib]} {
-      set lib $::env(RECOVER_LIB_DIR)/[file tail $lib]
-      if {![file exists $lib]} {
-        puts "FAIL recover_vt: no copy $lib of the sequential library (the timing stage writes it)"
-        exit 1
-      }
-    }
-    read_liberty -corner $corner $lib
-  }
+  read_recover_liberty $corner $corner
 }
 read_db $::env(RECOVER_ODB)
 foreach corner {ss tt ff} {
@@ -32,13 +24,145 @@ set db [ord::get_db]
 # A corner's worst slack may not fall below that of the start layout, nor below the recovered
 # layout's own where that is lower.
 foreach corner {ss tt ff} {
-  set setup_floor($corner) [expr {min($::env(RECOVER_SETUP_FLOOR_[string toupper $corner]),
-                                      [sta::worst_slack -max -corner $corner])}]
-  set hold_floor($corner) [expr {min($::env(RECOVER_HOLD_FLOOR_[string toupper $corner]),
-                                     [sta::worst_slack -min -corner $corner])}]
+  set setup_floor($corner) $::env(RECOVER_SETUP_FLOOR_[string toupper $corner])
+  set hold_floor($corner) $::env(RECOVER_HOLD_FLOOR_[string toupper $corner])
   puts [format "%s: setup %.1f ps (floor %.1f), hold %.1f ps (floor %.1f)" $corner \
     [sta::worst_slack -max -corner $corner] $setup_floor($corner) \
     [sta::worst_slack -min -corner $corner] $hold_floor($corner)]
+}
+
+# Twins of a master one step faster or slower
+proc twin {name step} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch $order $vt] + ($step eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $stem[lindex $order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# Worst slack at every corner against the floors
+# With a list of worst slacks, a corner already below its floor may not get worse.
+proc floors_met {side {before {}}} {
+  global setup_floor hold_floor
+  foreach corner {ss tt ff} {
+    set floor [expr {$side eq "max" ? $setup_floor($corner) : $hold_floor($corner)}]
+    if {[dict exists $before $corner]} {
+      set floor [expr {min($floor, [dict get $before $corner])}]
+    }
+    if {[sta::worst_slack -$side -corner $corner] < $floor - 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+proc worst_slacks {side} {
+  set worst {}
+  foreach corner {ss tt ff} {
+    dict set worst $corner [sta::worst_slack -$side -corner $corner]
+  }
+  return $worst
+}
+
+# Mend the paths that the patch left below release 1.1's worst slack
+# Rerouting the changed nets moves a few clock and data wires by a few ps. Each setup path below
+# its corner's floor gets faster twins on its longest arcs, the launching register's too, and
+# each hold path below its floor gets slower twins from its end back, until it meets. A swap
+# that breaks a floor of the other side is undone. The recovery rounds then keep every floor.
+set ::mended {}
+proc mend {side} {
+  global setup_floor hold_floor block db
+  set other [expr {$side eq "max" ? "min" : "max"}]
+  set step [expr {$side eq "max" ? "faster" : "slower"}]
+  foreach corner {ss tt ff} {
+    set floor [expr {$side eq "max" ? $setup_floor($corner) : $hold_floor($corner)}]
+    set targets {}
+    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $floor \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      if {[get_property $path slack] >= $floor - 0.0005} {
+        continue
+      }
+      set endpoint [get_property $path endpoint]
+      set capture [get_cells -of_objects $endpoint]
+      set arcs {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$previous ne "" && $cell ne "" && $cell ne $capture &&
+            [get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+          lappend arcs [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+      }
+      if {$side eq "max"} {
+        set order [lmap arc [lsort -real -decreasing -index 1 $arcs] {lindex $arc 0}]
+      } else {
+        set order [lreverse [lmap arc $arcs {lindex $arc 0}]]
+      }
+      lappend targets [list $endpoint $order]
+    }
+    foreach target $targets {
+      lassign $target endpoint cells
+      foreach name $cells {
+        set slack [get_property [lindex [find_timing_paths -path_delay $side -corner $corner -to $endpoint] 0] slack]
+        if {$slack >= $floor} {
+          break
+        }
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set new [twin $master $step]
+        if {$new eq ""} {
+          continue
+        }
+        set before [worst_slacks $other]
+        $inst swapMaster [$db findMaster $new]
+        if {![floors_met $other $before]} {
+          $inst swapMaster [$db findMaster $master]
+          continue
+        }
+        lappend ::mended [list $name $master $new]
+      }
+      puts [format "%s %s %s: %.1f ps after mending" $corner $side [get_full_name $endpoint] \
+        [get_property [lindex [find_timing_paths -path_delay $side -corner $corner -to $endpoint] 0] slack]]
+    }
+  }
+}
+mend max
+mend min
+
+# Report what stays below a floor, and keep it as the floor of the rounds
+# The comparison with release 1.1 after the last timing stage judges it.
+foreach side {max min} {
+  foreach corner {ss tt ff} {
+    set worst [sta::worst_slack -$side -corner $corner]
+    if {$side eq "min" && $worst < $hold_floor($corner)} {
+      puts [format "recover_vt: hold at %s stays at %.2f ps, below release 1.1's %.2f ps" $corner $worst $hold_floor($corner)]
+      report_checks -path_delay min -corner $corner -format end -group_path_count 5
+      set hold_floor($corner) $worst
+    }
+    if {$side eq "max" && $worst < $setup_floor($corner)} {
+      puts [format "recover_vt: setup at %s stays at %.2f ps, below release 1.1's %.2f ps" $corner $worst $setup_floor($corner)]
+      report_checks -path_delay max -corner $corner -format end -group_path_count 5
+      set setup_floor($corner) $worst
+    }
+  }
+}
+puts "[llength $::mended] cells swapped to mend"
+set ::first_master {}
+foreach entry $::mended {
+  lassign $entry name from
+  if {![dict exists $::first_master $name]} {
+    dict set ::first_master $name $from
+  }
 }
 foreach corner {ss tt ff} {
   set setup_limit($corner) [expr {min($setup_floor($corner) + $::env(RECOVER_VT_MARGIN_PS),
@@ -49,7 +173,8 @@ foreach corner {ss tt ff} {
 proc vt_mix {block} {
   set counts {R 0 L 0 SL 0}
   foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
+    set name [[$inst getMaster] getName]
+    if {![string match FILLER* $name] && ![string match TAPCELL* $name] && [regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
       dict incr counts $vt
     }
   }
@@ -77,11 +202,20 @@ foreach inst [$block getInsts] {
   if {$clock || [string match ICG* [$master getName]]} {
     continue
   }
+  set output ""
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend candidates [list $inst [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
-      break
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
     }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} {
+      set clock 1
+    } elseif {[$iterm isOutputSignal]} {
+      set output $pin
+    }
+  }
+  if {!$clock && $output ne ""} {
+    lappend candidates [list $inst $output]
   }
 }
 puts "[llength $candidates] candidate cells"
@@ -94,23 +228,41 @@ proc slower {name} {
   return ""
 }
 
-# Paths that end below a floor, worst first
-# A setup path may end within the margin of its floor only where it already did.
+# Cells on and beside the paths that end below a floor
+# The paths of one search die at the next, so each is read at once. Returns the endpoints, the
+# cells on the paths and the cells that load the paths' data nets.
 proc short_paths {side} {
   global setup_limit hold_floor
-  set paths {}
+  set ends {}
+  set on_paths {}
+  set beside_paths {}
   foreach corner {ss tt ff} {
     set limit [expr {$side eq "max" ? $setup_limit($corner) : $hold_floor($corner)}]
-    if {[sta::worst_slack -$side -corner $corner] < $limit} {
-      foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $limit \
-                      -group_path_count 2000 -endpoint_path_count 1] {
-        if {[get_property $path slack] < $limit} {
-          lappend paths $path
+    if {[sta::worst_slack -$side -corner $corner] >= $limit} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay $side -corner $corner -slack_max $limit \
+                    -group_path_count 2000 -endpoint_path_count 1] {
+      if {[get_property $path slack] >= $limit} {
+        continue
+      }
+      lappend ends "$corner [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+          lappend on_paths [get_full_name $cell]
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && ![sta::is_clock $pin]} {
+          foreach load [get_pins -quiet -of_objects $net] {
+            lappend beside_paths [get_full_name [get_cells -of_objects $load]]
+          }
         }
       }
     }
   }
-  return $paths
+  return [list $ends [lsort -unique $on_paths] [lsort -unique $beside_paths]]
 }
 
 # Leave the drivers of slow edges alone
@@ -128,7 +280,6 @@ puts "slew and capacitance misses before: $electrical_start"
 # Each round moves every cell whose output has more setup slack than the round's threshold one
 # step slower, then undoes, path by path, the round's swaps on every path that ends short of a
 # floor, until none does.
-set ::first_master {}
 foreach threshold $::env(RECOVER_VT_THRESHOLDS_PS) {
   set round {}
   set chosen {}
@@ -155,18 +306,26 @@ foreach threshold $::env(RECOVER_VT_THRESHOLDS_PS) {
   set swapped [dict size $round]
   set undone 0
   for {set pass 0} {$pass < 20} {incr pass} {
-    set paths [concat [short_paths max] [short_paths min]]
-    if {![llength $paths]} {
+    lassign [short_paths max] ends on_paths beside_paths
+    lassign [short_paths min] hold_ends hold_on hold_beside
+    lappend ends {*}$hold_ends
+    lappend on_paths {*}$hold_on
+    lappend beside_paths {*}$hold_beside
+    if {![llength $ends]} {
       break
     }
     set undone_pass 0
-    foreach path $paths {
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} {
-          continue
-        }
-        set name [get_full_name $cell]
+    foreach name [lsort -unique $on_paths] {
+      if {[dict exists $round $name]} {
+        [$block findInst $name] swapMaster [$db findMaster [dict get $round $name]]
+        dict unset round $name
+        incr undone_pass
+      }
+    }
+    # A path without a swap of the round can still be slowed or sped by a neighbour's input
+    # capacitance, so the round's swaps on its nets go back too.
+    if {!$undone_pass} {
+      foreach name [lsort -unique $beside_paths] {
         if {[dict exists $round $name]} {
           [$block findInst $name] swapMaster [$db findMaster [dict get $round $name]]
           dict unset round $name
@@ -177,13 +336,13 @@ foreach threshold $::env(RECOVER_VT_THRESHOLDS_PS) {
     incr undone $undone_pass
     if {!$undone_pass} {
       puts "FAIL recover_vt: paths end short of a floor with no swap of this round on them"
-      foreach path [lrange $paths 0 9] {
-        puts "  [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+      foreach end [lrange $ends 0 9] {
+        puts "  $end"
       }
       exit 1
     }
   }
-  if {[llength [concat [short_paths max] [short_paths min]]]} {
+  if {[llength [lindex [short_paths max] 0]] || [llength [lindex [short_paths min] 0]]} {
     puts "FAIL recover_vt: round at $threshold ps does not settle"
     exit 1
   }
@@ -212,6 +371,7 @@ close $output
 set mix_after [vt_mix $block]
 set summary [open $::env(RECOVER_BUILD)/reports/recover_vt_summary.txt w]
 puts $summary "cells_swapped $changed"
+puts $summary "cells_mended [llength $::mended]"
 foreach vt {R L SL} {
   puts $summary "vt_${vt}_before [dict get $mix_before $vt]"
   puts $summary "vt_${vt}_after [dict get $mix_after $vt]"

@@ -25,7 +25,7 @@ export RECOVER_RESET_DELAY_PINS ?= u_apb_reset_sync.caught$$_DFF_PN0_/RESETN u_a
 export RECOVER_RESET_DELAY_BUFFERS ?= 4
 
 # Threshold-voltage swap: setup headroom of each round, and setup margin above the floors
-export RECOVER_VT_THRESHOLDS_PS ?= 400 200 120 80 50 30
+export RECOVER_VT_THRESHOLDS_PS ?= 300 150 80
 export RECOVER_VT_MARGIN_PS ?= 2
 # Output edge at SS above which a cell keeps its threshold voltage (the Liberty limit is 320 ps)
 export RECOVER_VT_SLEW_LIMIT_PS ?= 160
@@ -33,7 +33,7 @@ export RECOVER_VT_SLEW_LIMIT_PS ?= 160
 rec_vars := RECOVER_HOLD_FLOOR_SS RECOVER_HOLD_FLOOR_TT RECOVER_HOLD_FLOOR_FF RECOVER_WINDOW_PS $(lib_vars) LIBS_TT
 rec_sdc := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(wildcard flow/constraints/*.sdc)) /opt/signoff/sdc.tcl
 
-.PHONY: recover-start recover-plan recover-patch recover-patch-time recover-vt recover-time recover-finish recover-gds
+.PHONY: recover-check recover-power recover-start recover-plan recover-patch recover-patch-time recover-vt recover-time recover-finish recover-gds
 
 # The hand-off, sign-off and own-check targets run again with this folder as their build folder,
 # where these rules would stand twice.
@@ -66,7 +66,7 @@ endef
 
 # Release 1.1 in every mode and corner, with the candidates' paths
 $(REC)/stamps/start: $(R11_ODB) FORCE
-	$(call stamp,$(R11_ODB) eco/recover_extract.tcl eco/recover_time.tcl $(rec_sdc),$(rec_vars))
+	$(call stamp,$(R11_ODB) eco/recover_extract.tcl eco/recover_time.tcl eco/recover_liberty.tcl $(rec_sdc),$(rec_vars))
 
 $(REC)/start/done: $(REC)/stamps/start
 	rm -rf $(REC)/start
@@ -87,7 +87,7 @@ $(REC)/reports/removals.txt: $(REC)/stamps/plan
 
 # Remove them, delay the test-mode reset release, and route the changed nets
 $(REC)/stamps/patch: $(REC)/reports/removals.txt $(R11_ODB) FORCE
-	$(call stamp,$< $(R11_ODB) eco/recover_patch.tcl,RECOVER_RESET_DELAY_PINS RECOVER_RESET_DELAY_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION $(view_vars) SIGNAL_LAYERS CLOCK_LAYERS)
+	$(call stamp,$< $(R11_ODB) eco/recover_patch.tcl eco/recover_liberty.tcl,RECOVER_RESET_DELAY_PINS RECOVER_RESET_DELAY_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION $(view_vars) SIGNAL_LAYERS CLOCK_LAYERS)
 
 $(REC)/7_1_patch.odb: $(REC)/stamps/patch
 	RECOVER_START=$(R11_ODB) RECOVER_BUILD=$(REC) RECOVER_REMOVALS=$(REC)/reports/removals.txt \
@@ -96,18 +96,19 @@ $(REC)/7_1_patch.odb: $(REC)/stamps/patch
 
 # The patched layout in every mode and corner, against release 1.1
 $(REC)/stamps/patch_time: $(REC)/7_1_patch.odb FORCE
-	$(call stamp,$< eco/recover_extract.tcl eco/recover_time.tcl eco/recover_check.py $(rec_sdc),$(rec_vars))
+	$(call stamp,$< eco/recover_extract.tcl eco/recover_time.tcl eco/recover_liberty.tcl eco/recover_check.py $(rec_sdc),$(rec_vars))
 
 $(REC)/patch/done: $(REC)/stamps/patch_time $(REC)/start/done
 	rm -rf $(REC)/patch
 	$(call recover_time,$(REC)/patch,$(REC)/7_1_patch.odb,)
-	python3 eco/recover_check.py --start $(REC)/start/*.tsv --final $(REC)/patch/*.tsv --report $(REC)/reports/recover_patch_check.txt
+	python3 eco/recover_check.py --start $(REC)/start/*.tsv --final $(REC)/patch/*.tsv --new-mode capture \
+	  --report $(REC)/reports/recover_patch_check.txt --report-only
 	touch $@
 
 # Slower threshold voltage where setup allows
 worst_of = $$(awk -F'\t' '$$1 == "worst" {print $$$(2)}' $(REC)/start/$(1).tsv)
 $(REC)/stamps/7_2_vt: $(REC)/patch/done eco/recover_vt.tcl FORCE
-	$(call stamp,$(REC)/7_1_patch.odb $(REC)/patch/wires.spef $(wildcard $(REC)/start/func_*.tsv) eco/recover_vt.tcl $(SDC_FUNC) $(wildcard flow/constraints/*.sdc),RECOVER_VT_THRESHOLDS_PS RECOVER_VT_MARGIN_PS RECOVER_VT_SLEW_LIMIT_PS $(lib_vars) LIBS_TT)
+	$(call stamp,$(REC)/7_1_patch.odb $(REC)/patch/wires.spef $(wildcard $(REC)/start/func_*.tsv) eco/recover_vt.tcl eco/recover_liberty.tcl $(SDC_FUNC) $(wildcard flow/constraints/*.sdc),RECOVER_VT_THRESHOLDS_PS RECOVER_VT_MARGIN_PS RECOVER_VT_SLEW_LIMIT_PS $(lib_vars) LIBS_TT)
 
 $(REC)/7_2_vt.odb: $(REC)/stamps/7_2_vt
 	RECOVER_ODB=$(REC)/7_1_patch.odb RECOVER_SPEF=$(REC)/patch/wires.spef RECOVER_BUILD=$(REC) \
@@ -118,12 +119,13 @@ $(REC)/7_2_vt.odb: $(REC)/stamps/7_2_vt
 
 # The recovered layout in every mode and corner, against release 1.1
 $(REC)/stamps/final_time: $(REC)/7_2_vt.odb FORCE
-	$(call stamp,$< eco/recover_extract.tcl eco/recover_time.tcl eco/recover_check.py $(rec_sdc),$(rec_vars))
+	$(call stamp,$< eco/recover_extract.tcl eco/recover_time.tcl eco/recover_liberty.tcl eco/recover_check.py $(rec_sdc),$(rec_vars))
 
 $(REC)/final/done: $(REC)/stamps/final_time $(REC)/start/done
 	rm -rf $(REC)/final
 	$(call recover_time,$(REC)/final,$(REC)/7_2_vt.odb,)
-	python3 eco/recover_check.py --start $(REC)/start/*.tsv --final $(REC)/final/*.tsv --report $(REC)/reports/recover_check.txt
+	python3 eco/recover_check.py --start $(REC)/start/*.tsv --final $(REC)/final/*.tsv --new-mode capture \
+	  --report $(REC)/reports/recover_check.txt --report-only
 	touch $@
 
 # Fill, extraction and stream-out by the flow's own stages, with release 1.1's netlist, chains
@@ -150,4 +152,21 @@ recover-vt: $(REC)/7_2_vt.odb
 recover-time: $(REC)/final/done
 recover-finish: $(REC)/6_final.odb
 recover-gds: $(REC)/6_final.gds
+
+# Leakage and threshold-voltage mix at TT, before and after
+$(REC)/reports/recover_power.txt: $(REC)/final/done eco/recover_power.tcl eco/recover_liberty.tcl
+	RECOVER_ODB=$(R11_ODB) RECOVER_SPEF=$(REC)/start/wires.spef RECOVER_REPORT=$(REC)/reports/recover_power_start.txt \
+	  $(REC_TIME_OPENROAD) -log $(REC)/logs/recover_power_start.log eco/recover_power.tcl
+	RECOVER_ODB=$(REC)/7_2_vt.odb RECOVER_SPEF=$(REC)/final/wires.spef RECOVER_REPORT=$(REC)/reports/recover_power_final.txt \
+	  $(REC_TIME_OPENROAD) -log $(REC)/logs/recover_power_final.log eco/recover_power.tcl
+	{ echo "layout vt cells area_um2 leakage_w"; sed 's/^/release_1_1 /' $(REC)/reports/recover_power_start.txt; \
+	  sed 's/^/recovered /' $(REC)/reports/recover_power_final.txt; } | tr ' ' '\t' > $@
+	cat $@
+
+recover-power: $(REC)/reports/recover_power.txt
+
+# No mode's or corner's worst slack below release 1.1's, and capture met
+recover-check: $(REC)/final/done
+	python3 eco/recover_check.py --start $(REC)/start/*.tsv --final $(REC)/final/*.tsv --new-mode capture \
+	  --report $(REC)/reports/recover_check.txt
 endif

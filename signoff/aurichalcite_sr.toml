@@ -12,311 +12,341 @@ synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# Release 1.1 is a functional ECO on the release 1.0 layout
+# Release 1.2 is a recovery ECO on the release 1.1 layout
+# The except list is written by eco/frozen_except.py from the recovery's removal list.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  "_55525_",
-  "_55527_",
-  "_55528_",
-  "_55529_",
-  "_55533_",
-  "_55596_",
-  "_55597_",
-  "_55598_",
-  "_55623_",
-  "_55624_",
-  "_55625_",
-  "_55626_",
-  "_55627_",
-  "_55628_",
-  "_57527_",
-  "_57528_",
-  "_57529_",
-  "_57537_",
-  "_57539_",
-  "_57540_",
-  "_57541_",
-  "_57542_",
-  "_57543_",
-  "_58509_",
-  "_58510_",
-  "_58515_",
-  "_58518_",
-  "_58523_",
-  "_58526_",
-  "_58529_",
-  "_58532_",
-  "_58535_",
-  "_58538_",
-  "_58542_",
-  "_58545_",
-  "_58548_",
-  "_58552_",
-  "_58556_",
-  "_58559_",
-  "_58562_",
-  "_58565_",
-  "_58568_",
-  "_58571_",
-  "_58575_",
-  "_58578_",
-  "_58581_",
-  "_58585_",
-  "_58589_",
-  "_58592_",
-  "_58595_",
-  "_58598_",
-  "_58601_",
-  "_58604_",
-  "_58607_",
-  "_58610_",
-  "_58613_",
-  "_58616_",
-  "_74196_",
-  "_74197_",
-  "_74198_",
-  "_74199_",
-  "_74200_",
-  "_74201_",
-  "_74202_",
-  "_74203_",
-  "_74204_",
-  "_74205_",
-  "_74206_",
-  "_74207_",
-  "_74208_",
-  "_74211_",
-  "_74271_",
-  "_74272_",
-  "_74273_",
-  "_74274_",
-  "_74275_",
-  "_74276_",
-  "_74277_",
-  "_74290_",
-  "_74304_",
-  "_74325_",
-  "_74326_",
-  "_74327_",
-  "_74350_",
-  "_74351_",
-  "_77332_",
-  "_77333_",
-  "_77334_",
-  "_77335_",
-  "_77336_",
-  "_77337_",
-  "_77359_",
-  "_77360_",
-  "_77361_",
-  "_77362_",
-  "_77374_",
-  "_77375_",
-  "_77376_",
-  "_77458_",
-  "_77459_",
-  "_77472_",
-  "hold10616",
-  "hold10617",
-  "hold10619",
-  "hold10620",
-  "hold10622",
-  "hold10623",
-  "hold10625",
-  "hold10626",
-  "hold10628",
-  "hold10629",
-  "hold10631",
-  "hold10632",
-  "hold10634",
-  "hold10635",
-  "hold10637",
-  "hold10638",
-  "hold10640",
-  "hold10641",
-  "hold10643",
-  "hold10644",
-  "hold10646",
-  "hold10647",
-  "hold10649",
-  "hold10650",
-  "hold10652",
-  "hold10653",
-  "hold10655",
-  "hold10656",
-  "hold10658",
-  "hold10659",
-  "hold10661",
-  "hold10662",
-  "hold10664",
-  "hold10665",
-  "hold10667",
-  "hold10668",
-  "hold10670",
-  "hold10671",
-  "hold10673",
-  "hold10674",
-  "hold10676",
-  "hold10677",
-  "hold10679",
-  "hold10680",
-  "hold10682",
-  "hold10683",
-  "hold10685",
-  "hold10686",
-  "hold10688",
-  "hold10689",
-  "hold10691",
-  "hold10692",
-  "hold10702",
-  "hold10703",
-  "hold10705",
-  "hold10706",
-  "hold10713",
-  "hold10714",
-  "hold10719",
-  "hold10720",
-  "hold10722",
-  "hold10723",
-  "hold10724",
-  "hold10725",
-  "hold10726",
-  "hold10727",
-  "hold10736",
-  "hold10737",
-  "hold10863",
-  "hold10864",
-  "hold10897",
-  "hold10898",
-  "hold10907",
-  "hold10908",
-  "hold10926",
-  "hold10927",
-  "hold10928",
-  "hold10942",
-  "hold10997",
-  "hold10998",
-  "hold10999",
-  "hold11000",
-  "hold11003",
-  "hold11004",
-  "hold11005",
-  "hold11006",
-  "hold11009",
-  "hold11010",
-  "hold11011",
-  "hold11012",
-  "hold11015",
-  "hold11016",
-  "hold11017",
-  "hold11018",
-  "hold11021",
-  "hold11022",
-  "hold11023",
-  "hold11024",
-  "hold11027",
-  "hold11028",
-  "hold11029",
-  "hold11030",
-  "hold11033",
-  "hold11034",
-  "hold11035",
-  "hold11036",
-  "hold11039",
-  "hold11040",
-  "hold11041",
-  "hold11042",
-  "hold11045",
-  "hold11046",
-  "hold11047",
-  "hold11048",
-  "hold11051",
-  "hold11052",
-  "hold11053",
-  "hold11054",
-  "hold11057",
-  "hold11058",
-  "hold11059",
-  "hold11060",
-  "hold11063",
-  "hold11064",
-  "hold11065",
-  "hold11066",
-  "hold11069",
-  "hold11070",
-  "hold11071",
-  "hold11072",
-  "hold11075",
-  "hold11076",
-  "hold11077",
-  "hold11078",
-  "hold11081",
-  "hold11082",
-  "hold11083",
-  "hold11084",
-  "hold11087",
-  "hold11088",
-  "hold11089",
-  "hold11092",
-  "hold11093",
-  "hold11094",
-  "hold11095",
-  "hold11098",
-  "hold11099",
-  "hold11100",
-  "hold11103",
-  "hold11104",
-  "hold11105",
-  "hold11106",
-  "hold11109",
-  "hold11110",
-  "hold11111",
-  "hold11114",
-  "hold11115",
-  "hold11116",
-  "hold11119",
-  "hold11120",
-  "hold11121",
-  "hold11122",
-  "hold11129",
-  "hold11130",
-  "hold11131",
-  "hold11134",
-  "hold11135",
-  "hold11136",
-  "hold11139",
-  "hold11140",
-  "hold11153",
-  "hold11154",
-  "hold11162",
-  "hold11163",
-  "hold11166",
-  "hold11167",
-  "hold11175",
-  "hold11176",
-  "hold11179",
-  "hold11180",
-  "hold11183",
-  "hold11184",
-  "hold11187",
-  "hold11205",
-  "hold11206",
-  "hold11207",
-  "load_slew7209",
-  "place4561",
-  "place4562",
-  "wire7208",
-  "wire7210",
-  "u_apb_slave.core_reset_seen$_DFF_P_",
-  "u_config_bridge.ready_delay[0]$_SDFFE_PN0P_",
-  "u_config_bridge.ready_delay[1]$_SDFFE_PN0P_",
-  "u_config_bridge.ready_delay[2]$_SDFFE_PN0P_",
-  "u_config_bridge.ready_delay[3]$_SDFFE_PN0P_",
-  "u_config_bridge.ready_delay[4]$_SDFFE_PN0P_",
+  "handshake_scan_link_1",
+  "handshake_scan_link_10",
+  "handshake_scan_link_11",
+  "handshake_scan_link_4",
+  "handshake_scan_link_7",
+  "handshake_scan_link_8",
+  "hold10105",
+  "hold10175",
+  "hold10189",
+  "hold10300",
+  "hold10333",
+  "hold10362",
+  "hold10388",
+  "hold10487",
+  "hold10610",
+  "hold10611",
+  "hold10612",
+  "hold10613",
+  "hold10614",
+  "hold10615",
+  "hold10618",
+  "hold10621",
+  "hold10624",
+  "hold10627",
+  "hold10630",
+  "hold10633",
+  "hold10636",
+  "hold10639",
+  "hold10642",
+  "hold10645",
+  "hold10648",
+  "hold10651",
+  "hold10654",
+  "hold10657",
+  "hold10660",
+  "hold10663",
+  "hold10666",
+  "hold10669",
+  "hold10672",
+  "hold10675",
+  "hold10678",
+  "hold10681",
+  "hold10684",
+  "hold10687",
+  "hold10690",
+  "hold10701",
+  "hold10704",
+  "hold10709",
+  "hold10710",
+  "hold10711",
+  "hold10712",
+  "hold10718",
+  "hold10721",
+  "hold10735",
+  "hold10742",
+  "hold10749",
+  "hold10760",
+  "hold10776",
+  "hold10777",
+  "hold10782",
+  "hold10790",
+  "hold10798",
+  "hold10801",
+  "hold10802",
+  "hold10807",
+  "hold10809",
+  "hold10815",
+  "hold10821",
+  "hold10826",
+  "hold10830",
+  "hold10836",
+  "hold10844",
+  "hold10845",
+  "hold10849",
+  "hold10853",
+  "hold10855",
+  "hold10856",
+  "hold10861",
+  "hold10862",
+  "hold10873",
+  "hold10880",
+  "hold10881",
+  "hold10882",
+  "hold10894",
+  "hold10903",
+  "hold10904",
+  "hold10911",
+  "hold10915",
+  "hold10921",
+  "hold10930",
+  "hold10931",
+  "hold10935",
+  "hold10938",
+  "hold10939",
+  "hold10941",
+  "hold10949",
+  "hold10952",
+  "hold10957",
+  "hold10958",
+  "hold10961",
+  "hold10962",
+  "hold10963",
+  "hold10964",
+  "hold10965",
+  "hold10973",
+  "hold10978",
+  "hold10979",
+  "hold10980",
+  "hold10984",
+  "hold10985",
+  "hold10986",
+  "hold10987",
+  "hold10988",
+  "hold10989",
+  "hold10990",
+  "hold10991",
+  "hold10992",
+  "hold10994",
+  "hold10995",
+  "hold10996",
+  "hold11001",
+  "hold11002",
+  "hold11007",
+  "hold11008",
+  "hold11013",
+  "hold11014",
+  "hold11019",
+  "hold11020",
+  "hold11025",
+  "hold11026",
+  "hold11031",
+  "hold11032",
+  "hold11037",
+  "hold11038",
+  "hold11043",
+  "hold11044",
+  "hold11049",
+  "hold11050",
+  "hold11055",
+  "hold11056",
+  "hold11061",
+  "hold11062",
+  "hold11067",
+  "hold11068",
+  "hold11073",
+  "hold11074",
+  "hold11079",
+  "hold11080",
+  "hold11085",
+  "hold11086",
+  "hold11090",
+  "hold11091",
+  "hold11096",
+  "hold11097",
+  "hold11101",
+  "hold11102",
+  "hold11107",
+  "hold11108",
+  "hold11112",
+  "hold11113",
+  "hold11117",
+  "hold11118",
+  "hold11124",
+  "hold11127",
+  "hold11128",
+  "hold11132",
+  "hold11133",
+  "hold11137",
+  "hold11138",
+  "hold11147",
+  "hold11151",
+  "hold11152",
+  "hold11160",
+  "hold11161",
+  "hold11164",
+  "hold11165",
+  "hold11173",
+  "hold11174",
+  "hold11177",
+  "hold11178",
+  "hold11181",
+  "hold11182",
+  "hold11185",
+  "hold11186",
+  "hold11197",
+  "hold11199",
+  "hold11203",
+  "hold11219",
+  "hold11230",
+  "hold11231",
+  "hold11232",
+  "hold11233",
+  "hold11235",
+  "hold11236",
+  "hold8210",
+  "hold8222",
+  "hold8224",
+  "hold8232",
+  "hold8236",
+  "hold8238",
+  "hold8240",
+  "hold8242",
+  "hold8244",
+  "hold8246",
+  "hold8248",
+  "hold8250",
+  "hold8329",
+  "hold8335",
+  "hold8586",
+  "hold8590",
+  "hold8680",
+  "hold9139",
+  "hold9144",
+  "hold9146",
+  "hold9238",
+  "hold9268",
+  "hold9348",
+  "hold9354",
+  "hold9357",
+  "hold9361",
+  "hold9364",
+  "hold9373",
+  "hold9381",
+  "hold9384",
+  "hold9389",
+  "hold9393",
+  "hold9401",
+  "hold9404",
+  "hold9405",
+  "hold9408",
+  "hold9412",
+  "hold9416",
+  "hold9456",
+  "hold9608",
+  "hold9613",
+  "hold9644",
+  "hold9676",
+  "hold9738",
+  "hold9879",
+  "hold9893",
+  "hold9966",
+  "hold9985",
+  "scan_link10513",
+  "scan_link10514",
+  "scan_link10515",
+  "scan_link10516",
+  "scan_link10517",
+  "scan_link10518",
+  "scan_link10519",
+  "scan_link10520",
+  "scan_link10521",
+  "scan_link10522",
+  "scan_link10523",
+  "scan_link10524",
+  "scan_link10525",
+  "scan_link10526",
+  "scan_link10527",
+  "scan_link10528",
+  "scan_link10530",
+  "scan_link10531",
+  "scan_link10532",
+  "scan_link10535",
+  "scan_link10536",
+  "scan_link10539",
+  "scan_link10540",
+  "scan_link10541",
+  "scan_link10542",
+  "scan_link10543",
+  "scan_link10544",
+  "scan_link10545",
+  "scan_link10546",
+  "scan_link10547",
+  "scan_link10548",
+  "scan_link10549",
+  "scan_link10550",
+  "scan_link10551",
+  "scan_link10552",
+  "scan_link10554",
+  "scan_link10557",
+  "scan_link10558",
+  "scan_link10559",
+  "scan_link10560",
+  "scan_link10561",
+  "scan_link10562",
+  "scan_link10563",
+  "scan_link10564",
+  "scan_link10565",
+  "scan_link10566",
+  "scan_link10567",
+  "scan_link10568",
+  "scan_link10569",
+  "scan_link10570",
+  "scan_link10571",
+  "scan_link10572",
+  "scan_link10573",
+  "scan_link10574",
+  "scan_link10575",
+  "scan_link10576",
+  "scan_link10577",
+  "scan_link10578",
+  "scan_link10579",
+  "scan_link10580",
+  "scan_link10581",
+  "scan_link10582",
+  "scan_link10583",
+  "scan_link10584",
+  "scan_link10585",
+  "scan_link10586",
+  "scan_link10587",
+  "scan_link10588",
+  "scan_link10589",
+  "scan_link10590",
+  "scan_link10591",
+  "scan_link10592",
+  "scan_link10593",
+  "scan_link10594",
+  "scan_link10595",
+  "scan_link10596",
+  "scan_link10597",
+  "scan_link10598",
+  "scan_link10599",
+  "scan_link10600",
+  "scan_link10602",
+  "scan_link10603",
+  "scan_link10604",
+  "scan_link10605",
+  "scan_link10606",
 ]
-reason = "the ECO of the handshake across a reset removes the 292 gates and repair buffers of the old next-state cones of 56 registers and clock-gate enables, which nothing else reads (eco_removed.txt of the ECO stage lists them), and adds the six registers of the change (core_reset_seen and the five bits of ready_delay) as new clock-tree sinks"
+reason = "the recovery ECO removes the hold buffers, scan-link delay buffers and ECO scan-link buffers that no mode and corner needs (build/recover/reports/removals.txt), and adds four delay buffers on the test-mode branch of presetn into the APB reset synchronizer, which join no clock tree"
 
 [[mode]]
 name = "func"
