@@ -169,11 +169,16 @@ $(B)/6_2_detail_route.odb: $(B)/stamps/6_2_detail_route
 	$(OPENROAD) -log $(B)/logs/6_2_detail_route.log flow/detail_route.tcl
 
 # Repair what the extracted timing of the routed layout misses, and route the changed nets again
+# The functional repair comes first, then hold and removal in capture, then a functional check.
+eco_scripts := flow/eco.tcl flow/eco_capture.tcl flow/eco_check.tcl flow/reroute.tcl flow/load.tcl \
+               flow/tree_stage.tcl flow/tree_constraints.tcl flow/hold_classes.tcl
 $(B)/stamps/6_3_eco: $(B)/6_2_detail_route.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/load.tcl flow/tree_stage.tcl flow/tree_constraints.tcl flow/hold_classes.tcl $(sdc_files),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SCAN_LINK_BUFFERS ECO_CROSSING_MIN_PS CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC $(lib_vars))
+	$(call stamp,$< $(eco_scripts) $(sdc_files),ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SCAN_LINK_BUFFERS CTS_DELAY_BUFFER DRT_END_ITERATION SDC_FUNC SDC_CAPTURE $(lib_vars))
 
 $(B)/6_3_eco.odb: $(B)/stamps/6_3_eco
 	$(OPENROAD) -log $(B)/logs/6_3_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(B)/logs/6_3_eco_capture.log flow/eco_capture.tcl
+	$(OPENROAD) -log $(B)/logs/6_3_eco_check.log flow/eco_check.tcl
 
 # Slow the few hold paths that the repair stage's routing left short, by threshold voltage
 $(B)/stamps/6_3_hold: $(B)/6_3_eco.odb FORCE
@@ -220,7 +225,7 @@ clean-flow:
 
 # Print the flow environment for a shell: eval "$$(make -s flow-env)"
 flow-env:
-	@$(foreach name,$(sort FLOW_BUILD PLATFORM_DIR SDC_SHIFT $(synth_vars) $(floorplan_vars) $(pdn_vars) $(lib_vars) \
+	@$(foreach name,$(sort FLOW_BUILD PLATFORM_DIR SDC_SHIFT SDC_CAPTURE $(synth_vars) $(floorplan_vars) $(pdn_vars) $(lib_vars) \
 	  SCAN_CELL PLACE_DENSITY SDC_FUNC CLONE_FANOUT CLONE_CLUSTER_LOADS GATE_CLONE_SPAN_UM SETUP_MARGIN_PS HOLD_MARGIN_PS PORT_TREE_SPAN_UM PORT_TREE_BUFFER \
 	  SCAN_CHAINS SCAN_BAND_UM $(cts_vars) BRANCH_SPREAD_PS GRT_LAYER_ADJUSTMENT DRT_END_ITERATION FILL_CELLS \
 	  GDS_FILES GDS_BLACK_BOXES),\

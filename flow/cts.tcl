@@ -150,14 +150,10 @@ reorder_scan_chains $::env(SCAN_CHAINS) [stage_file reports/scan_chains.txt]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold 3 -from [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 foreach pin $::tied_enables {
   set_logic_dc $pin
 }
-relax_scan_enable
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

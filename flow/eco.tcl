@@ -3,6 +3,7 @@
 source [file dirname [info script]]/tree_stage.tcl
 source [file dirname [info script]]/tree_constraints.tcl
 source [file dirname [info script]]/hold_classes.tcl
+source [file dirname [info script]]/reroute.tcl
 load_tree_constraints 6_2_detail_route.odb
 set report_dir [stage_file reports]
 set block [ord::get_db_block]
@@ -16,23 +17,6 @@ read_spef -corner ff [stage_file 6_3_eco.spef]
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "extracted: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-
-# Note each net's pins and their places
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
 
 # Trace a scan input back through buffers to the flop that drives it
 proc scan_source {net} {
@@ -117,15 +101,9 @@ proc lend_enable_skew {rounds} {
   return $removed
 }
 
-set repaired 0
-set scan_links 0
-set before [net_pins $block]
-
 # Repair on the extracted parasitics
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set before [net_pins $block]
+set masters [cell_masters $block]
 global_route -start_incremental
 set lent [lend_enable_skew $::env(CTS_DELAY_ROUNDS)]
 repair_design
@@ -152,49 +130,13 @@ foreach inst [$block getInsts] {
   incr scan_links
 }
 puts "delayed $scan_links scan links between clock domains"
+set hold_buffers [added_cells $block $masters hold]
 
-# Hold the clock-domain crossings as test mode sees them
-# In test mode the APB side runs on clk, so each crossing between the two domains becomes a
-# same-clock path, which missed hold at sign-off by up to 34 ps. The functional constraints
-# declare the crossings asynchronous, so for this repair alone each one must take at least
-# ECO_CROSSING_MIN_PS without clock latency, which covers the skew between the two trees.
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_min_delay -ignore_clock_latency $::env(ECO_CROSSING_MIN_PS) -from [get_clocks clk] -to [get_clocks pclk]
-set_min_delay -ignore_clock_latency $::env(ECO_CROSSING_MIN_PS) -from [get_clocks pclk] -to [get_clocks clk]
-report_hold_classes $report_dir/hold_classes_eco_crossings.txt 0
-repair_timing -hold -hold_margin 0
-
-# Legalize only the new and resized cells
-# Fill comes later, so the rows still have room. The other cells are locked meanwhile.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Count the nets whose pins changed or moved, then route every signal net again on its guides
+# Legalize the new and resized cells, then route every signal net again on its guides
 # Detailed routing of the changed nets alone, around the old wires, ended in a crash with
 # hundreds of thousands of markers, so every signal wire is ripped up and the guides are kept.
-set after [net_pins $block]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {!([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    incr repaired
-  }
-}
+legalize_changed_cells $block $masters
+set repaired [llength [changed_nets $block $before]]
 global_route -end_incremental
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -212,6 +154,14 @@ puts $summary "hold_wns_ps_before [format %.1f $hold_before]"
 puts $summary "nets_changed $repaired"
 puts $summary "scan_links_delayed $scan_links"
 puts $summary "branch_delays_lent [llength $lent]"
+puts $summary "hold_buffers_added $hold_buffers"
 close $summary
 
-write_db [stage_file 6_3_eco.odb]
+# The capture session of this stage goes on from here
+write_db [stage_file 6_3_eco_func.odb]
+
+# Extract the new wires for the capture session
+# Extraction rewrites the database's wires, and routing around them in the capture session gave
+# over 700,000 markers and a crash, so that session reads this SPEF and leaves the wires alone.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file 6_3_eco_func.spef]

@@ -6,7 +6,14 @@ proc stage_file {name} {
   return $::env(FLOW_BUILD)/$name
 }
 
-# Read a stage database, and with timing, both corners and the functional constraints.
+# Constraints of the session's mode
+# Every stage times the functional mode, and the test-mode session of the repair stage sets this
+# to the capture constraints before it loads its database.
+if {![info exists ::mode_sdc]} {
+  set ::mode_sdc $::env(SDC_FUNC)
+}
+
+# Read a stage database, and with timing, both corners and the mode's constraints.
 proc load_stage {name {timing 1}} {
   if {$timing} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -22,15 +29,11 @@ proc load_stage {name {timing 1}} {
   }
   read_db [stage_file $name]
   if {$timing} {
-    puts "Reading constraints $::env(SDC_FUNC)"
-    read_sdc $::env(SDC_FUNC)
+    # The functional constraints hold scan_en at 0, as sign-off does. Its paths, and the other
+    # test-mode paths, are repaired by the capture session of the repair stage.
+    puts "Reading constraints $::mode_sdc"
+    read_sdc $::mode_sdc
     puts "Constraints read"
-    # Leave scan_en free in the flow, so that its net is buffered and shift paths get hold repair.
-    # The sign-off modes hold it by case analysis.
-    unset_case_analysis [get_ports scan_en]
-    # Give scan_en paths four core periods, which the 10 ns shift clock more than covers.
-    set_multicycle_path -setup 4 -from [get_ports scan_en]
-    set_multicycle_path -hold 3 -from [get_ports scan_en]
     # Cap the fanout so that repair builds trees for the broadcast nets (scan_en, resets, stage
     # enables) rather than chains of buffers along them.
     set_max_fanout $::env(MAX_FANOUT) [current_design]

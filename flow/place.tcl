@@ -14,9 +14,9 @@ report_worst_slack -max -digits 1
 buffer_ports -inputs -outputs
 
 # Buffer the inputs that buffer_ports skips
-# It leaves out inputs under case analysis (test_mode), whose loads lie across the block, so
-# each such net gets a buffer per cluster of its loads and one at the port. The case analysis is
-# lifted while repair_design runs, so that repair sees their slew as the shift mode does.
+# It leaves out inputs under case analysis (test_mode and scan_en), whose loads lie across the
+# block, so each such net gets a buffer per cluster of its loads and one at the port. The case
+# analysis is lifted while repair_design runs, so that repair sees their slew as the test modes do.
 set block [ord::get_db_block]
 set span [expr {$::env(PORT_TREE_SPAN_UM) * [$block getDbUnitsPerMicron]}]
 set leaf_master [[ord::get_db] findMaster $::env(PORT_TREE_BUFFER)]
@@ -101,9 +101,6 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 
 # Hold the test inputs again
 read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-set_multicycle_path -hold 3 -from [get_ports scan_en]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 foreach pin $::tied_enables {
   set_logic_dc $pin

@@ -36,6 +36,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4* DFFLQ* *_A
 # Constraints
 export SDC_FUNC := flow/constraints/func.sdc
 export SDC_SHIFT := flow/constraints/shift.sdc
+export SDC_CAPTURE := flow/constraints/capture.sdc
 
 # Synthesis
 # ABC maps with LVT and SLVT only, and flops come from the LVT library.
@@ -131,7 +132,6 @@ export CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
 export ECO_SETUP_MARGIN_PS ?= 0
 export ECO_HOLD_MARGIN_PS ?= 5
 export ECO_SCAN_LINK_BUFFERS ?= 8
-export ECO_CROSSING_MIN_PS ?= 120
 
 # Last hold misses after the repair stage's routing
 export HOLD_ECO_MARGIN_PS ?= 3

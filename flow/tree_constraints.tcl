@@ -8,14 +8,10 @@
 proc load_tree_constraints {name} {
   load_stage $name
   set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
+  read_sdc $::mode_sdc
   set_propagated_clock [all_clocks]
-  unset_case_analysis [get_ports scan_en]
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
   set_max_fanout $::env(MAX_FANOUT) [current_design]
   foreach pin $::tied_enables {
     set_logic_dc $pin
   }
-  relax_scan_enable
 }

@@ -2,21 +2,6 @@
 
 source [file dirname [info script]]/load.tcl
 
-# Drop the core-period bound from scan_en into the APB domain
-# With the tree built, the port's delay includes the mean clk latency while the crossing bound ignores
-# the pclk latency, so the bound fails by about the insertion delay on a path that only shift uses.
-# The shift mode clocks those registers from clk, and sign-off holds scan_en in both modes.
-proc relax_scan_enable {} {
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
-}
-
-# Read a stage database with propagated clocks
-proc load_tree_stage {name} {
-  set ::clock_tree_built 1
-  load_stage $name
-  relax_scan_enable
-}
-
 # Trace each clock pin back to its root
 # A sink's branch is the last clock gate above it, and its depth the number of gates up to the
 # port. The APB clock multiplexer counts as the root of the pclk domain.
@@ -215,15 +200,9 @@ proc buffer_slow_clock_sinks {limit_ps} {
 # Sign-off holds the registers that a port's path starts or ends at to a window round the clock's
 # mean arrival. They are found from the timed paths of the mode, so that a port held by case
 # analysis, such as scan_en in the functional mode, brings in no register.
-# The flow leaves scan_en free, which sign-off holds, so its paths to every register are left out.
 proc port_register_clock_pins {clock} {
   set pins {}
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ne "scan_en"} {
-      lappend inputs $port
-    }
-  }
+  set inputs [all_inputs -no_clocks]
   # Each search frees the paths of the one before, and so may a query of clocks, so the registers
   # are collected first.
   set registers {}
