@@ -210,7 +210,7 @@ per-stage table of release 1.1.
      - In test mode the APB side runs on ``clk`` through ``sr_clock_mux``, whose ``clk`` leg the tree stage hung at SS on the placement estimate. Before the stand-in, the crossings missed shift hold by 34.3, 27.7 and 29.8 ps at SS, TT and FF (at FF the request into its synchronizer), so the need does not follow the cells from corner to corner. Without the stand-in this hold is repaired in a ``capture`` or ``shift`` session, where setup is timed at 10 ns only. The write data into the merge register (``merged_word``) also missed shift hold, and the same D pins take the leaf word read from the leaf store, the kind of path on which the bridge has its worst functional setup at SS (14.2 ps into ``response_rdata[6]``). A hold buffer on that net adds 27 to 30 ps at SS (BUFx2 at 2 fF) and fails functional setup. A functional re-check that repairs setup as ``flow/eco.tcl`` does (``repair_timing -setup`` without ``-skip_buffer_removal``) can take such a buffer out again, because the functional constraints give a crossing no hold check.
      - Moderate
      - Repair test-mode hold where functional setup is seen too. This OpenROAD reads an SDC for each mode (``read_sdc -mode``, ``define_scene``), which serves if the repair honours every scene. Otherwise mark don't-touch, in the test-mode session, the nets whose functional setup at SS is below a set margin, so that the delay goes on the branch that only the crossing uses. Run the functional re-check with ``-skip_buffer_removal`` and end the stage with a test-mode hold check.
-     - Proposed: the full flow with the change in a fresh build folder, then ``signoff run --only timing`` on it, with a report of the functional setup slack at SS of every pin that the test-mode session buffered.
+     - Run ``full_flow_capture``: the capture session added 69 buffers, and the functional re-check and sign-off gave setup +9.5 ps at SS and hold +5.0 ps at FF, with ``capture`` met at every corner. The functional setup of each pin that the capture session buffered was not listed.
    * - T2
      - The last stage (``flow/hold_eco.tcl``) swaps the cells of short setup paths to SLVT, the launching register among them, and keeps a swap unless the worst functional hold falls below its floor or the path gains nothing. Hold between ``clk`` and ``pclk`` is a false path in the functional constraints, so a swap on a cell that a crossing shares, or on a flop that launches a scan link into the other domain, is judged by no session. An SDFHx1 that goes from LVT to SLVT launches 3.8 ps earlier at FF (clock to QN 23.1 against 26.9 ps). The 120 ps stand-in left room for that, and a repair to the real need with a margin of a few ps does not.
      - Minor
@@ -224,8 +224,8 @@ per-stage table of release 1.1.
    * - T4
      - In ``capture`` the tester may release ``presetn`` at the mean arrival of ``clk``. The release reaches the reset pins of ``u_apb_reset_sync`` through one input buffer at 506.4 ps at SS, while their clock arrives through the multiplexer at 500.0 ps and removal needs 32.3 ps. Removal misses by 33.9, 21.2 and 12.3 ps at SS, TT and FF. ``rst_n`` meets removal into its synchronizers with 19.2 ps or more.
      - Moderate
-     - The recovery patch, not yet run, puts four BUFx2 ahead of the two reset pins only. They add about 110 to 120 ps at SS and 63 to 70 ps at FF, well above the need, and the release into the bypass leg is not delayed. The synchronizer's output is bypassed in test mode and its flops are not on the chains, so the miss would not change a test, but the buffers keep the constraints free of an exception.
-     - ``make recover-patch-time``, whose check requires ``capture`` hold at each corner to reach the least hold that the other modes had on release 1.1, and sign-off's ``removal/capture`` at SS, TT and FF.
+     - The recovery patch puts four BUFx2 ahead of the two reset pins only. They add about 110 to 120 ps at SS and 63 to 70 ps at FF, well above the need, and the release into the bypass leg is not delayed. The synchronizer's output is bypassed in test mode and its flops are not on the chains, so the miss would not change a test, but the buffers keep the constraints free of an exception.
+     - Run ``recover_1``: worst hold in ``capture``, removal included, +15.0, +8.5 and +3.0 ps at SS, TT and FF after the recovery, and sign-off's ``slack`` passes in every mode and corner. In run ``full_flow_capture`` the flow's capture repair gave ``presetn`` removal +37.5, +29.1 and +22.6 ps.
    * - T5
      - ``test_mode`` is constant in every mode, so no mode times the switch of ``sr_clock_mux`` between ``clk`` and ``pclk``, which can cut an APB clock pulse short. The reset synchronizers are not on the chains and keep whatever the test left in them. The specification asks for both resets at power-up only, so after a scan test the block may start with the APB side in any state.
      - Minor

@@ -397,9 +397,12 @@ On the layout of release 1.1 (run ``capture_r11``) every timing check of mode
 ``capture`` passes except the removal of ``presetn`` at the two flops of the
 APB reset synchronizer, which misses by 33.9 ps at SS, 21.2 ps at TT and
 12.3 ps at FF. In test mode the output of that synchronizer is bypassed, but
-its flops still see the release. The fix, delay buffers on the branch of
-``presetn`` that reaches only those two flops, is part of the recovery ECO,
-which the README lists as open.
+its flops still see the release. The recovery ECO of release 1.2 puts four
+delay buffers on a branch of ``presetn`` that reaches only those two flops.
+On its first run (``recover_1``) the worst hold in ``capture``, removal
+included, is the functional one at every corner (+15.0, +8.5 and +3.0 ps at
+SS, TT and FF). Release 1.2 has not yet been signed off, so the views of
+release 1.1 still carry the miss.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0 the block works as in functional
 mode, except that APB transfers are timed by ``clk``. A reset then acts at

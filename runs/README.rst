@@ -211,6 +211,33 @@ taps, plus macros.
      - not reported
      - 0
      - 7,426 + 9,886
+   * - `capture_r11 <capture_mode.rst>`_
+     - sign-off timing of release 1.1 with mode ``capture``
+     - 2
+     - +6.1 (capture +3,085.1)
+     - 0
+     - +3.1 (capture removal -33.9)
+     - 
+     - 
+     - 7,426 + 9,886
+   * - `recover_1 <recovery_eco.rst>`_
+     - recovery ECO on release 1.1 to GDS
+     - 2
+     - +8.4
+     - 0
+     - +3.0 (capture +3.0)
+     - 
+     - 0
+     - 7,403 + 9,886
+   * - `full_flow_capture <full_flow_capture.rst>`_
+     - full flow to GDS with the capture-mode repair, sign-off
+     - 2
+     - +9.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 
    * - `mutants_first <mutants_first.rst>`_
      - RTL mutants
      - 3
