@@ -27,7 +27,7 @@ fail that run.
      - A core reset of a few cycles during a pending node write leaves an orphaned acknowledge that completes the next access with stale data. A pulse shorter than a ``pclk`` period is never seen and the APB side hangs.
      - Serious
      - ``rst_n`` clears the APB side's ``core_ready`` synchronizer asynchronously. The APB side ends the open transfer with ``pslverr`` and starts no request until ``core_ready`` and the acknowledge allow it. The core serves no request until it has seen the request low.
-     - ``reset_core``: reset widths of 1 to 30 cycles at several phases against ``pclk`` during a pending node write and a pending leaf read, each followed by an access in the first allowed cycle and a readback. The planted faults ``r2_transfer_kept_over_core_reset.patch``, ``r2_core_serves_old_request.patch`` and ``r2_short_core_reset_unseen.patch`` each fail ``reset_core``. Its fix held only at the tested clock ratio: the APB side dropped an open request as soon as it saw the core reset, and a core on a slower clock could still take and acknowledge it, which completed the next read with that request's data (``ratio`` at 1.5 ns and slower). The handshake was changed for release 1.1 (H1 to H7 below), and ``r2_release_1_0_handshake.patch`` restores the first fix and fails ``ratio``.
+     - ``reset_core``: reset widths of 1 to 30 cycles at several phases against ``pclk`` during a pending node write and a pending leaf read, each followed by an access in the first allowed cycle and a readback. The planted faults ``r2_transfer_kept_over_core_reset.patch`` and ``r2_core_serves_old_request.patch`` each fail ``reset_core``, and ``r2_short_core_reset_unseen.patch`` fails ``ratio``. Its fix held only at the tested clock ratio: the APB side dropped an open request as soon as it saw the core reset, and a core on a slower clock could still take and acknowledge it, which completed the next read with that request's data (``ratio`` at 1.5 ns and slower). The handshake was changed for release 1.1 (H1 to H7 below), and ``r2_release_1_0_handshake.patch`` restores the first fix and fails ``ratio``.
    * - R3
      - ``rst_n`` is low for 16 cycles with ``vin_valid`` low. Gates that follow valid stop the clock, so the flags stay unknown and counters keep old values.
      - Serious
@@ -69,10 +69,10 @@ fail that run.
      - M7 straps on reserved tracks, with pitches derived from the 21 mV budget.
      - The CI check for an unconnected supply, then sign-off's grid and ir checks with 3 mW per line buffer and 5 mW per leaf store.
    * - R11
-     - A trailing-slot block leaves 17 cycles after its last real sample, and a flush block has no real sample below it.
-     - Moderate
-     - Latency is 16 cycles from the slot, S0 to S16, with no spare stage. The specification states how trailing and flush blocks are counted.
-     - ``workload``: every block's latency from its slot, asserted constant, with the trailing blocks' latency from their last real sample reported.
+     - A trailing-slot block leaves 17 cycles after its last real sample. The bottom row of a frame leaves W + 16 to W + 17 cycles after its last real samples, because every sample of the last line completes two patches and the output carries one block per cycle, so that row is issued in the flush line.
+     - Serious
+     - Latency is 16 cycles from the slot, S0 to S16, with no spare stage, so trailing blocks meet the 17 cycles. The bottom row misses them, and this is not fixed: it would need two blocks per cycle on the output during the last line, which the ports do not carry. The specification gives the bottom row's latency, and the blender must align that row by ``dout_valid`` and the flags.
+     - ``workload``: every block's latency from its slot, asserted constant, with the trailing blocks' latency from their last real sample reported. No bench run measures the bottom row from its last samples, and its figure follows from the slots.
 
 Second review
 -------------

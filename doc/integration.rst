@@ -305,37 +305,57 @@ in every cycle in which ``dout_valid`` is high.
 The block of a patch is loaded into the output register 16 ``clk`` edges
 after the patch's slot and is on the ``dout_*`` ports in the next cycle. The
 blender's alignment delay allows 17 cycles from a patch's last real sample to
-its detail. A trailing block uses all 17, so there is no spare cycle.
+its detail. Real and trailing blocks meet it, a trailing block with no spare
+cycle. The bottom row of every frame does not, because it is issued in the
+flush line after the frame's last sample. With e the edge that takes the
+``vin_eol`` sample of line H-1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 16 36 16 32
 
    * - Block
      - Slot
-     - Latency (edges)
+     - From the slot (edges)
+     - From the last real sample (edges)
    * - Real
      - The edge that takes the patch's last sample
      - 16
+     - 16
    * - Trailing
      - The edge after a line's ``vin_eol`` sample
-     - 16 from the slot, 17 from the last real sample
-   * - Flush
-     - Generated after a frame's last line
-     - 16 from the slot
+     - 16
+     - 17
+   * - Flush, P(x, H-1)
+     - e + 2 + x for x < W-1, e + 1 + W for x = W-1
+     - 16
+     - W + 16 to W + 17 with ``vin_valid`` high through line H-1, and one more for each cycle with ``vin_valid`` low between that sample and the end of line H-1
+
+At W = 3840 the bottom row, which becomes the last two 8K rows of the frame,
+leaves 3,856 to 3,857 cycles after its last samples. A blender must
+therefore align the bottom row by ``dout_valid`` and the flags, not by a
+fixed 17-cycle delay.
 
 In sign-off's bench on the frozen RTL, the testbench's ``workload`` run
 measured 16 edges from the slot for every block, 17 for the trailing blocks
-from their last real sample, and 4.2508 Gpixel/s of output.
+from their last real sample, and 4.2508 Gpixel/s of output. The bench counts
+flush blocks from their slot only, so the bottom row's figures come from the
+slots (interface specification, section Slots) and the 16 edges from the
+slot, not from a bench figure.
 
 The APB4 slave inserts wait states while each transfer passes to the core and
-back through two-flop synchronizers, so a transfer takes about six ``pclk``
-cycles. ``pready`` and ``pslverr`` are high for exactly one cycle, and the
-next transfer may start in the following cycle. Load the tables while
+back through two-flop synchronizers. The interface specification (section
+APB transfers) gives the longest transfer at any core clock, which a master's
+time-out must allow: 9 ``pclk`` cycles at the specified clocks, and up to 13
+edges after P5 for a transfer taken there after an APB reset. ``pready`` and
+``pslverr`` are high for exactly one cycle, and the next transfer may start in
+the following cycle. Load the tables while
 ``ENABLE`` is 0 or ``BUSY`` is low, because a table access ends with
-``pslverr`` while ``BUSY`` is set. After ``ENABLE`` is written to 0, a table
-access that starts four ``pclk`` cycles after that write has completed is
-served.
+``pslverr`` while ``BUSY`` is set. After ``ENABLE`` is written to 0,
+``BUSY`` is low within 18 ``clk`` cycles of the write reaching the core. At
+the specified clocks (941 ps and 5 ns), a table access that starts four
+``pclk`` cycles after that write has completed is therefore served. At a
+slower core clock, read ``STATUS`` until ``BUSY`` is low before the access.
 
 Test mode and scan chains
 -------------------------

@@ -181,11 +181,36 @@ Output block
 ~~~~~~~~~~~~
 
 The block of P(x, r) is loaded into the output register at slot edge + 16, so
-it is on the ``dout_*`` ports in the cycle after that edge. This latency of 16
-edges is constant for every block and is counted from the slot, as the
-samples that replication supplies are present at the slot like real ones. A
-trailing block therefore leaves 17 edges after its last real sample. A flush
-block has no real sample below it, so it is counted from its slot alone.
+it is on the ``dout_*`` ports in the cycle after that edge. Counted from the
+slot, the latency is 16 edges for every block. Counted from the last real
+sample of the patch, which is how the blender's alignment delay counts, it is
+not constant, and the bottom row of every frame takes far longer than the 17
+cycles that the alignment delay allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Block
+     - Last real sample
+     - Latency from that sample (edges)
+   * - Real, P(x, r) for x < W-1 and r < H-1
+     - (x+1, r+1), taken at the slot
+     - 16
+   * - Trailing, P(W-1, r) for r < H-1
+     - (W-1, r+1), the ``vin_eol`` sample of line r+1
+     - 17
+   * - Flush, P(x, H-1) for x < W-1
+     - (x+1, H-1)
+     - W + 16, plus one for each cycle with ``vin_valid`` low between that sample and the ``vin_eol`` sample of line H-1
+   * - Flush, P(W-1, H-1)
+     - (W-1, H-1), the ``vin_eol`` sample of line H-1
+     - W + 17
+
+At W = 3840 with ``vin_valid`` high through the last line, the bottom row
+leaves 3,856 to 3,857 edges after its last samples. Every sample of line H-1
+completes two patches, P(x, H-2) and P(x, H-1), and the output carries one
+block per cycle, so the bottom row can only follow in the flush line.
 
 ``dout_sof`` is set with the block of P(0, 0) and ``dout_eol`` with the block
 of P(W-1, r) for each row r. ``dout_detail`` holds four values, one for each
@@ -353,17 +378,24 @@ abandoned, or ``ENABLE`` was written to 0) and the last processed patch has
 left the output register, so it stays high without a gap across processed
 frames at the minimum vertical blanking. It is low in the cycle after the last
 processed block is on the ``dout`` ports, unless a processed ``vin_sof`` has
-set it again. After ``ENABLE`` is written to 0, ``BUSY`` is low within 18
-``clk`` cycles of the write reaching the core, so a table access that starts four ``pclk`` cycles
-after that write has completed is served. Only processed patches read the
+set it again. If no processed block is still to leave, ``BUSY`` is low in the
+cycle after the one in which the sample that abandons the frame is in the
+input register. After ``ENABLE`` is written to 0, ``BUSY`` is low within 18
+``clk`` cycles of the write reaching the core. At the specified clocks (941 ps
+and 5 ns), a table access that starts four ``pclk`` cycles after that write
+has completed is therefore served. Only processed patches read the
 leaf stores, so software can load the tables while an unprocessed stream
 runs.
 
 Malformed streams
 ~~~~~~~~~~~~~~~~~
 
-A malformed stream sets a sticky error bit in ``STATUS``. A fault while a
-frame is open also abandons that frame. The sample that shows the fault is dropped and issues no slot. Every
+A malformed stream sets a sticky error bit in ``STATUS``. An error is
+detected in the cycle in which the sample that shows it is in the input
+register, and ``STATUS`` shows it from the next cycle. A fault while a frame
+is open also abandons that frame. The sample that shows the fault is dropped
+and issues no slot, and a ``vin_sof`` sample that shows a fault starts no
+frame and does not set ``BUSY``. Every
 later sample is ignored until the next ``vin_sof``, which may come at any
 later edge. Blocks already issued complete, and no trailing slot or flush line
 follows. The trailing slot of a line that ended correctly is still issued
@@ -384,8 +416,8 @@ is set:
      - A ``vin_sof`` sample while a frame is open, at any place other than the start; or any valid sample in the W + 8 cycles after the last ``vin_eol`` of a frame
 
 A frame is open from its ``vin_sof`` sample to its last ``vin_eol`` sample. A
-sample with ``vin_sof`` while a frame is open sets ``ERR_FRAME`` alone and
-does not start a frame. During the W + 8 cycles after the last line the flush
+sample with ``vin_sof`` while a frame is open, whatever its ``vin_eol``, sets
+``ERR_FRAME`` alone and does not start a frame. During the W + 8 cycles after the last line the flush
 line completes whatever the input does, and a ``vin_sof`` in that window is
 ignored, so the new frame is ignored up to the next ``vin_sof``. Outside a
 frame and that window, samples without ``vin_sof`` are ignored and set no
@@ -421,7 +453,8 @@ waits for a ``vin_sof``, so samples of a frame in progress are ignored.
 The APB side catches a core reset of any width in the same way and acts on it
 from G3, or G4 where its synchronizer resolves late. From then on it ends an
 open transfer with ``pslverr``, and a new transfer ends with ``pslverr`` in
-its first access cycle, with no wait state. A transfer whose setup phase ends
+its first access cycle, with no wait state, except in the one case given below
+for slow core clocks. A transfer whose setup phase ends
 before that edge may be served or refused, possibly after wait states.
 
 Neither reset breaks the handshake between the two sides, at any ratio of the
@@ -454,7 +487,10 @@ With a core clock period of more than four thirds of the ``pclk`` period
 end before the core has taken the reset. The APB side therefore keeps the core
 down from G3 until it has seen the ready flag low, and the flag then rises
 only after the hold-off above: no transfer is served between G3 and the
-core's own reset, and transfers set up in that time end with ``pslverr``.
+core's own reset, and transfers set up in that time end with ``pslverr``. If
+the reset falls while the ready flag is still low after an earlier reset, the
+flag can rise just before the core takes the new reset, and a transfer set up
+then ends with ``pslverr`` after wait states.
 
 APB reset
 ~~~~~~~~~
@@ -482,10 +518,53 @@ The block is an APB4 slave with wait states. A transfer starts when the APB
 side samples ``psel`` high and passes its request to the core through a
 four-phase handshake with two-flop synchronizers in each direction. The
 address, data, strobes and direction are held in the ``pclk`` domain while the
-request is high. ``pready`` stays low until the core answers, so a transfer
-takes a few ``pclk`` cycles (about six). ``pready`` and ``pslverr`` are high
-for exactly one cycle, the last of the access phase. The next transfer may
-start in the following cycle.
+request is high. ``pready`` and ``pslverr`` are high for exactly one cycle,
+the last of the access phase. The next transfer may start in the following
+cycle.
+
+``pready`` stays low until the core answers. The core acknowledges a request
+at the third ``clk`` edge after it is raised, or at the sixth for a leaf word,
+which is read and merged first, and the APB side ends the transfer at the
+fourth ``pclk`` edge after the acknowledge. A transfer whose setup phase
+follows the end of the previous one at once also waits in its access phase
+until the previous acknowledge has fallen. With Tc the ``clk`` period and Tp
+the ``pclk`` period, a transfer that reaches the core, whether the core serves
+it or refuses it, therefore takes at most
+
+   6 + floor(3 Tc / Tp) + floor(k Tc / Tp)
+
+``pclk`` cycles, setup phase included, where k is 3 for a register or node
+record and 6 for a leaf word. Each synchronizer that resolves late adds one
+cycle of the clock that receives it, and a transfer passes two synchronizers
+in each direction. A transfer that the APB side refuses itself, because the
+core is in reset or has not answered since one, ends in its first access
+cycle. At the specified clocks (941 ps and 5 ns) the lengths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Transfer
+     - After an idle cycle
+     - Right after another
+     - Longest, synchronizers late
+   * - Register or node record
+     - 5
+     - 6
+     - 8
+   * - Leaf word
+     - 5 or 6
+     - 6 or 7
+     - 9
+
+A transfer that is taken at P5 after an APB reset can also wait for the core
+to answer a request raised before the reset, and for that handshake to end.
+It then ends at most
+
+   7 + floor(k0 Tc / Tp) + floor(3 Tc / Tp) + floor(k Tc / Tp)
+
+``pclk`` edges after P5, where k0 is the k of the earlier request. At the
+specified clocks that is 9 edges, and 13 where synchronizers resolve late.
 
 The core serves one request at a time, so two accesses never overlap. Two
 accesses to one leaf word, or to two words of one leaf, take effect in the
@@ -504,7 +583,7 @@ When requests meet
    * - A table access and a processed ``vin_sof``
      - The core checks ``BUSY`` in the cycle in which it takes the request. An access taken before the ``vin_sof`` cycle completes, and the frame uses the new contents, because its first patch reaches the tables at least W + 4 cycles later. An access taken in that cycle or after it ends with ``pslverr``. Software cannot place a request to the cycle, so it should load the tables while ``ENABLE`` is 0 or ``BUSY`` is low.
    * - A write of ``CTRL`` near a ``vin_sof``
-     - The frame takes ``ENABLE`` as it stands in the cycle in which the ``vin_sof`` sample is in the input register. Which value that is for a write within a few cycles is free.
+     - The frame takes ``ENABLE`` as it stands in the cycle in which the ``vin_sof`` sample is in the input register. Which value that is, for a write whose transfer is in progress in that cycle (from the ``pclk`` edge that samples its setup phase to the one that samples ``pready``), is free.
    * - ``ENABLE`` written 0 mid-frame
      - Later patches of the frame are not processed and give zero detail. ``BUSY`` falls as described above.
    * - ``ENABLE`` written 1 mid-frame
@@ -522,7 +601,7 @@ When requests meet
    * - A ``STATUS`` clear and a new error in one cycle
      - The bit stays set.
    * - ``FRAME_LINES`` written during a frame
-     - Used from the next ``vin_sof``. A frame takes ``FRAME_LINES`` as it stands in the cycle in which its ``vin_sof`` sample is in the input register, and which value that is for a write within a few cycles is free.
+     - Used from the next ``vin_sof``. A frame takes ``FRAME_LINES`` as it stands in the cycle in which its ``vin_sof`` sample is in the input register. Which value that is, for a write whose transfer is in progress in that cycle (from the ``pclk`` edge that samples its setup phase to the one that samples ``pready``), is free.
 
 Test mode
 ---------
@@ -603,4 +682,7 @@ at that edge, and a low ``presetn`` holds ``pready``, ``pslverr`` and
 With ``scan_en`` held at 0 the block works as in functional mode, except that
 APB transfers are timed by ``clk``. A reset then acts at once, so after a core
 reset the first sample is taken at E1, and the APB side takes a transfer at
-the first rising edge of ``clk`` after ``presetn`` rises.
+the first rising edge of ``clk`` after ``presetn`` rises. After a core reset,
+the ready hold-off of `Resets`_ counts from E1 in place of E5 and Q5. With no
+request open, the first transfer served is one whose setup phase ends at
+E1 + 34 or later.

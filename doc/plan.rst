@@ -29,6 +29,10 @@ The blender's alignment delay allows 17 cycles from a patch's last real sample
 to its detail. The pipeline uses 16 register stages from the slot, S0 to S16,
 because a trailing slot comes one cycle after its line's last real sample.
 There is no spare stage, so every stage must close at 941 ps on its own.
+The bottom row of each frame misses the 17 cycles. Every sample of the last
+line completes two patches, one in each of the last two rows, and the output
+takes one block per cycle, so the bottom row follows in the flush line, W + 16
+to W + 17 cycles after its last samples (3,856 to 3,857 at W = 3840).
 
 Pipeline
 --------
