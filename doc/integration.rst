@@ -346,10 +346,10 @@ slot, not from a bench figure.
 The APB4 slave inserts wait states while each transfer passes to the core and
 back through two-flop synchronizers. The interface specification (section
 APB transfers) gives the longest transfer at any core clock, which a master's
-time-out must allow: 9 ``pclk`` cycles at the specified clocks, and up to 13
-edges after P5 for a transfer taken there after an APB reset. ``pready`` and
-``pslverr`` are high for exactly one cycle, and the next transfer may start in
-the following cycle. Load the tables while
+time-out must allow: 9 ``pclk`` cycles at the specified clocks, and after an
+APB reset up to 13 edges after P5 for a transfer taken at P5 or set up after
+it. ``pready`` and ``pslverr`` are high for exactly one cycle, and the next
+transfer may start in the following cycle. Load the tables while
 ``ENABLE`` is 0 or ``BUSY`` is low, because a table access ends with
 ``pslverr`` while ``BUSY`` is set. After ``ENABLE`` is written to 0,
 ``BUSY`` is low within 18 ``clk`` cycles of the write reaching the core. At

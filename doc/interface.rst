@@ -557,14 +557,17 @@ cycle. At the specified clocks (941 ps and 5 ns) the lengths are:
      - 6 or 7
      - 9
 
-A transfer that is taken at P5 after an APB reset can also wait for the core
-to answer a request raised before the reset, and for that handshake to end.
-It then ends at most
+A transfer that is taken at P5 after an APB reset, or set up after P5, can
+also wait for the core to answer a request raised before the reset, and for
+that handshake to end. It then ends at most
 
    7 + floor(k0 Tc / Tp) + floor(3 Tc / Tp) + floor(k Tc / Tp)
 
-``pclk`` edges after P5, where k0 is the k of the earlier request. At the
-specified clocks that is 9 edges, and 13 where synchronizers resolve late.
+``pclk`` edges after P5, or within the bound above from its own setup phase
+where that is later. Here k0 is the k of the earlier request. At the specified
+clocks the figure after P5 is 9 edges, and 13 where synchronizers resolve late.
+In test mode E1, here the first rising edge of ``clk`` after ``presetn``
+rises, takes the place of P5, and the first term is 8.
 
 The core serves one request at a time, so two accesses never overlap. Two
 accesses to one leaf word, or to two words of one leaf, take effect in the
